@@ -1,0 +1,407 @@
+Barnaul-FBC specification
+=========================
+
+Barnaul-FBC removes the repeater's own transmit signal from the receive stream of three T-DMB Mode I
+ensembles. The repeater retransmits on the frequency it receives, so a delayed and filtered copy of its
+output leaks back into the receive antenna. The block estimates that leakage with a 60-tap complex FIR
+per ensemble, driven by the transmit path's reference signal, and subtracts it. A refresh engine
+measures the residual leakage in the phase reference symbol of each ensemble in turn and steps the
+taps toward the loop's response. A monitor measures the output power at the start of each null symbol,
+where only our own delayed signal arrives, and raises an alarm to the gain controller.
+
+The block is one flat level in IHP SG13G2 with one 120 MHz clock (``clk``, 8.333 ns). The ports,
+registers, control words and status words are in the Barnaul-FBC interface description. This document
+gives the function, the arithmetic and every rule that verification needs.
+
+Streams and indices
+-------------------
+
+The three links carry words of the same format: ``valid``, ``tag[1:0]``, ``type[1:0]``, ``i[11:0]``,
+``q[11:0]``, with one word per cycle at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - meaning
+   * - 0
+     - sample
+   * - 1
+     - frame mark: the first sample of a frame, which is the first sample of the null symbol
+   * - 2
+     - control word (configuration on the receive link, status on the output link)
+   * - 3
+     - reserved; such words are dropped
+
+Tags 0 to 2 name the ensemble. Each ensemble runs at 2.048 Msps, so the three together give one receive
+word every 19.53 cycles on average and one sample of one ensemble every 58.6 cycles.
+
+Receive and output samples of ensemble e share one index n, counted from 0 at the first receive sample
+of e after the ensemble is enabled. Samples of a disabled ensemble leave uncancelled and are not counted.
+A reference sample takes the index of the output sample that it carries. When a frame mark of e returns
+on ``ref_*``, its index is set to the index of the latest frame mark of e that has left on ``out_*``
+since the ensemble was enabled. Before that first alignment, every reference sample of e is dropped and
+the reference is taken as 0. A frame mark of e on ``ref_*`` that arrives before any frame mark of e has
+left on the output since the enable is ignored, so that a mark that was in flight at the enable cannot
+align the count to a stale index. After the alignment each reference sample of e increments the index.
+A later reference mark whose index differs from the latest output mark's realigns the count and sends a
+realignment status word. The outputs of e that need reference samples from both sides of a
+realignment are not defined at sample level.
+
+The reference sample of index m is written to word ``170 e + (m mod 170)`` of the history. The
+reference of ensemble e is taken as 0 for every index below the index of its first aligned sample, so
+indices below zero, and indices that were never written since the alignment, read as 0.
+
+With this indexing the loop delay D_e is the whole repeater loop, counted from a receive sample to the
+output sample whose reference copy the FIR weights with its first tap. The same D_e places the FIR and the
+refresh window.
+
+Reference lead limit
+~~~~~~~~~~~~~~~~~~~~
+
+Each history region holds 170 samples, and a group of ensemble e needs D_e + 59 + L samples behind its
+newest one (L is the lane count). The reference of e may therefore lead its receive link by at most
+``170 - (D_e + 59 + L)`` samples, which is 11 samples at D_e = 96 with four lanes. A reference sample
+that would overwrite a sample that a pending group still needs increments the ensemble's overrun counter,
+and the outputs of that ensemble are then not defined until its reference falls back inside the limit.
+The transmit path returns its output after a latency T_e of zero or more samples, so in normal
+operation the reference lags and this limit is never reached.
+
+Cancellation
+------------
+
+Estimate and output
+~~~~~~~~~~~~~~~~~~~
+
+For output sample n of ensemble e, with taps h_e and reference x_e,
+
+``y[n] = sum over k = 0..59 of h_e[k] * x_e[n - D_e - k]``
+
+in complex arithmetic: ``y_i = sum(h_i x_i - h_q x_q)`` and ``y_q = sum(h_i x_q + h_q x_i)``, exact, with
+12-bit signed reference parts and 16-bit signed tap parts. The output is
+
+``out = sat12(round_half_up((rx * 2^E - y) / 2^E))``
+
+with E the ensemble's exponent (0 to 15) and sat12 saturation to the signed 12-bit range
+[-2048, 2047], in each of i and q. The block computes it as
+
+``r = (y + 2^(E-1) - 1) >> E`` for E >= 1, ``r = y`` for E = 0 (arithmetic shift, that is floor),
+
+``out = sat12(rx - clamp13(r))``
+
+where clamp13 limits r to [-4096, 4095]. The two forms are equal for every input. The first equality is
+``round_half_up((rx 2^E - y) / 2^E) = rx - round_half_down(y / 2^E)``. The clamp changes nothing because
+|rx| < 2048, so any r outside [-4096, 4095] saturates the output in either form. Note that
+``rx - round_half_up(y / 2^E)`` is a different rule and differs at exact halves, for example E = 1, rx = 3,
+y = 1 gives 3, not 2.
+
+The exponent, the loop delay and the taps of an ensemble can only change while it is disabled (see the
+interface description), so every estimate of an enabled ensemble uses one set of them, except across a
+bank flip.
+
+Latency
+~~~~~~~
+
+A receive word is captured at a rising edge c and its cancelled sample is launched on ``out_*`` at edge
+c + 2. The path has three register stages: the port register, the subtract and saturate stage, and the
+output register. The requirement is at most four cycles.
+
+FIR engine
+~~~~~~~~~~
+
+L lanes compute one group at a time. A group of ensemble e is L consecutive outputs, group g covering
+n = gL to gL + L - 1. Taps are broadcast from k = 59 down to 0, one a cycle, to every lane, and one
+reference sample a cycle enters the sample chain and passes lane to lane, so lane j accumulates output
+gL + j. A group reads 59 + L reference samples, oldest first, and occupies the engine for 60 + L cycles
+when it does not stall. Four lanes give 16 engine cycles an output, against the 19.53 that the three
+ensembles need together.
+
+Each lane is a complex multiply-accumulate of a 12-bit reference by a 16-bit tap, with two multiply
+stages and one accumulate stage. At the end of a group each lane's 35-bit result is rounded to r as
+above, clamped to 13 bits, and written to the estimate buffer. The buffer holds two groups of L
+estimates per ensemble.
+
+A receive sample n of an enabled ensemble is cancelled with r[n] if the estimate of its group is in the
+buffer when the sample reaches the subtract stage. Otherwise it leaves uncancelled (``sat12(rx)``) and
+the underrun counter of its ensemble increments. Once the last sample of a group has passed, its buffer
+slot is free for group g + 2.
+
+Scheduler
+~~~~~~~~~
+
+A group g of ensemble e is eligible when all of these hold:
+
+- e is enabled;
+- its buffer slot is free, which means that sample (g - 1) L of e has been received;
+- its first sample has not been received yet (a group whose first output has already left is skipped,
+  and the scheduler moves on to the next group of e);
+- the second-newest reference sample that it needs, ``x[gL + L - 2 - D_e]``, is present, or reads as 0
+  (before the alignment, or below the first aligned index).
+
+Among eligible groups the scheduler starts the one with the earliest deadline, which is the one whose
+first output index lies the fewest samples ahead of its ensemble's receive count. A tie goes to the
+lowest ensemble. A group starts in the cycle after the previous group's last tap read, so back-to-back
+groups take 60 + L cycles each.
+
+The newest sample of a group is needed only in the group's last chain cycle, so a group can start up
+to one sample period before it arrives. The advance enable is then low in each cycle in which the next
+reference sample is missing, and the engine stalls. A group that has stalled for a total of 59 cycles
+(one ensemble sample period) waiting for reference samples is abandoned, so that one silent reference
+link cannot stop the other ensembles, and its outputs count as underruns. A group of an ensemble that is
+disabled is abandoned at once.
+
+With this rule the outputs are bit-exact at sample level whenever no underrun occurs. The outputs of
+an ensemble whose reference stops after sample M are cancelled for every group with
+``gL + L - 1 - D_e <= M``, and uncancelled, counted as underruns, for the later groups.
+
+Advance enable and stalls
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The advance enable for cycle c is low unless the reference sample that the history's read port reads
+at edge c + 2 was written at or before edge c + 1, so a sample counts as present from the cycle after
+its write and the two ports never meet on one address. It is also low in the cycle in which a
+configuration tap word is written (see Tap banks). It is registered, and each lane, the sample window
+and the tap read path have their own copy, which synthesis keeps.
+
+A stall travels down the engine's pipeline as a bubble. The read enables of the history and of the tap
+bank are low at the stalled edge, so the macros' outputs keep the last word read. The capture
+registers at the macro pins take a word at every edge, so after a stall they hold a repeated word for
+one cycle, and that cycle is marked invalid. Every register behind them that keeps state (the sample
+chain, the accumulators and the group counters) holds in the invalid cycle. No word read before the
+stall is lost, and no multiplexer sits in front of a capture register. Because the capture register
+takes the last tap word at the edge after its read, whatever the engine does in that cycle, a tap bank
+can be given to another user from the cycle after the group's last tap read.
+
+Deadline and the smallest loop delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reference sample m of e arrives about T_e sample periods after output sample m, plus up to one
+period of phase between the links. The estimate of group g must be complete when receive sample gL
+arrives, which is ``D_e - T_e - L + 1`` periods after the arrival of its newest reference sample
+``x[gL + L - 1 - D_e]``, less the phase. The group becomes eligible one period earlier, when its
+second-newest sample arrives.
+
+The worst case has one group of another ensemble just started and one more with an earlier deadline
+waiting. Our group then finishes ``2 (60 + L) + (60 + L) + 8`` cycles after it became eligible, with 8
+cycles of pipeline and rounding. The time available is ``(D_e - T_e - L + 2 - 1) * 58.6`` cycles after
+eligibility, the last period being lost to link phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes L
+     - cycles needed
+     - available at D - T = 8
+     - smallest supported D - T
+   * - 4
+     - 200
+     - 293
+     - 7
+   * - 5
+     - 203
+     - 234
+     - 8
+   * - 6
+     - 206
+     - 176
+     - 9
+
+The smallest supported ``D_e - T_e`` is the smallest value for which the available time covers the
+need. The block supports D from 8 to 96; with the chosen lane count, ``D_e - T_e`` must be at least the
+value in the table.
+
+Tap banks
+~~~~~~~~~
+
+The taps of all three ensembles are stored in both tap banks, at word ``{e[1:0], k[5:0]}``, with ``h_i``
+in bits 31:16 and ``h_q`` in bits 15:0. The bank select of e names its active bank (0: ``u_tap_a``, 1:
+``u_tap_b``); the other is its shadow bank. A group reads its taps from the active bank that its
+ensemble had when the group started.
+
+Each bank serves one access a cycle, with this priority:
+
+1. a configuration tap word, which is written to the shadow bank of its ensemble in the cycle after its
+   second half arrives; the FIR engine stalls for that cycle through the advance enable, and the write
+   leaves the macro's read data unchanged, so the held tap word survives;
+2. the FIR engine, which holds a bank from the first to the last tap read of each group on it, stalls
+   included;
+3. a tap read request from the configuration registers;
+4. the refresh engine.
+
+Refresh
+-------
+
+Rotation
+~~~~~~~~
+
+While rotation is on, the refresh engine serves the enabled ensembles in turn (0, 1, 2, 0, ...). After
+reset the first candidate is ensemble 0. When idle, it arms the next enabled ensemble in that order
+that has no bank flip pending. The arm state, the frame-mark detector and the sample counter run on
+the free clock; the rest of the engine runs on a gated clock that starts with the first folded sample
+and stops when the engine is idle again.
+
+When armed for e, the engine waits for the next frame mark of e on the output stream, skips 3,160
+samples of e (a 2,656-sample null and a 504-sample guard interval, the mark being sample 0), and folds
+the next 2,048 output samples of e into 512 complex points:
+
+``z[i] = sum over m = 0..3 of out[3160 + i + 512 m]``, i = 0 to 511,
+
+where out is the cancelled sample as it leaves on ``out_*`` and z has 14-bit parts. Frame marks of other
+ensembles are ignored.
+
+The refresh is missed, with a status word that gives the reason, and the engine arms the next ensemble
+in rotation, when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - case
+   * - 1
+     - the capture has not ended ``4096 * REFRESH_LIMIT`` cycles after the arming (two frames, 23.04 ms,
+       at the reset value), whether the mark or the samples after it are missing
+   * - 2
+     - the ensemble is disabled while armed, capturing or computing
+   * - 3
+     - another frame mark of the ensemble arrives before the capture ends
+   * - 4
+     - rotation is switched off while armed, capturing or computing
+
+Transforms
+~~~~~~~~~~
+
+The arithmetic is given stage by stage, and the block must produce exactly these words. Points are
+complex with 16-bit signed parts. ``rhu(v, s) = (v + 2^(s-1)) >> s`` rounds half up (floor shift), and
+sat16 saturates to [-32768, 32767]. Products are exact and rounded once.
+
+Twiddles are ``W^k = exp(-j 2 pi k / 512)``. The pattern memory holds ``W^k`` for k = 0 to 127 in words 0
+to 127, real part in bits 31:16 and imaginary part in bits 15:0, in Q1.14
+(``round(16384 cos(2 pi k / 512))`` and ``round(-16384 sin(2 pi k / 512))``, rounded half away from zero).
+For k = 128 to 255, ``W^k = -j W^(k-128)``, whose parts are ``(im, -re)`` of the stored word. The block
+computes with whatever words are loaded.
+
+Forward transform, decimation in frequency, natural order in, nine stages with half-span
+h = 256, 128, ..., 1. For every block start b (a multiple of 2h) and j = 0 to h - 1, with
+``a = x[b+j]``, ``c = x[b+j+h]``, ``d = a - c`` (exact) and ``W = W^(j 256 / h)``:
+
+- ``x[b+j] = sat16(rhu(a + c, 1))``
+- ``x[b+j+h] = sat16(rhu(d W, 15))``, where ``d W`` has parts ``d_r W_r - d_i W_i`` and ``d_r W_i + d_i W_r``
+
+After the nine stages position i holds bin ``f = bitrev9(i)``.
+
+Pattern multiply. Carrier c = 0 to 383 of the phase reference symbol falls on bin c + 1 for c < 192 and
+on bin c + 128 otherwise (bins 1 to 192 and 320 to 511); bin 0 and bins 193 to 319 carry nothing. Its
+two pattern bits are bits ``2 (c mod 16)`` (b0) and ``2 (c mod 16) + 1`` (b1) of pattern word
+``128 + floor(c / 16)``. They give ``P = P_r + j P_i`` with ``P_r = 1 - 2 b0`` and ``P_i = 1 - 2 b1``. At
+a position i whose bin carries carrier c:
+
+- ``Y_r = sat16(rhu(X_r P_r + X_i P_i, 1))``
+- ``Y_i = sat16(rhu(X_i P_r - X_r P_i, 1))``
+
+and every other position is set to 0. This is ``X conj(P) / 2``.
+
+Inverse transform, decimation in time, bit-reversed order in, nine stages with half-span
+h = 1, 2, 4, ..., 256. For every block start b and j = 0 to h - 1, with ``a = x[b+j]``, ``c = x[b+j+h]``,
+``V = conj(W^(j 256 / h))`` and ``t = c V`` (exact, parts ``c_r V_r - c_i V_i`` and ``c_r V_i + c_i V_r``):
+
+- ``x[b+j] = sat16(rhu(a 2^14 + t, 15))``
+- ``x[b+j+h] = sat16(rhu(a 2^14 - t, 15))``
+
+After the nine stages position n holds the channel impulse response ``cir[n]`` in natural order. Every
+radix-2 stage halves, with round half up, in both transforms.
+
+Peak, window and tap update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The direct-path peak p is the lowest index n of the largest ``cir_r[n]^2 + cir_i[n]^2``. Ties are resolved
+by index, not by the order in which the last pass produces its points. The window is
+
+``w[k] = cir[(p + D_e + k) mod 512]``, k = 0 to 59,
+
+and the shadow taps of e become
+
+``shadow_e[k] = sat16(active_e[k] + rhu(w[k], S))`` for S >= 1, ``sat16(active_e[k] + w[k])`` for S = 0,
+
+in each of the real and imaginary parts, with S the ensemble's step. The refresh engine reads the
+active bank and writes the shadow bank in cycles in which the FIR engine and the configuration leave
+the banks free. When the 60th tap is written, the taps are ready and a refresh-done status word, which
+carries p, is sent. The new taps are ready within 8,000 cycles of the last captured sample.
+
+Bank flip
+~~~~~~~~~
+
+After the taps of e are ready, the next frame mark of e on the receive link, of index n_m, sets the
+flip point: the bank select of e flips for the first group whose first output index is at least
+``n_m + 2L``, and a bank-flip status word is sent when that group starts. The switch point depends only
+on sample indices. Disabling e cancels a pending flip, so a later swap command by the host is never
+undone. The new taps then stay in the shadow bank.
+
+Cycle budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - forward transform, five memory passes of 512 cycles
+     - 2,560 and pipeline fill
+   * - pattern multiply
+     - inside the last forward pass
+   * - inverse transform, five memory passes
+     - 2,560 and pipeline fill
+   * - peak search
+     - inside the last inverse pass
+   * - window and tap update, 60 taps
+     - 120 to 400, depending on tap-bank access
+   * - total
+     - about 5,800, against 8,000
+
+Each memory pass covers two radix-2 stages (a radix-2^2 pass), except one radix-2 pass in each
+transform. The two single-port spectrum banks split the points by the parity of the point's address
+(the exclusive-or of its nine bits), so the four points of every radix-2^2 butterfly and the two of
+every radix-2 butterfly lie two and one in each bank, and each bank reads and writes one word a cycle.
+A plain radix-2 design would need 9,216 cycles and miss the limit.
+
+Monitor
+-------
+
+For each enabled ensemble e with a nonzero monitor length N, a window opens at each frame mark of e on
+the output stream and covers N output samples of e, the mark included. It integrates
+``out_i^2 + out_q^2`` of the cancelled samples into a 36-bit sum. When the window closes, ``alarm[e]``
+becomes 1 if ``sum >> 16`` is greater than the threshold, and 0 otherwise, and keeps that value until the
+next window closes. The change reaches the pin within four cycles after the last sample of the window
+leaves on ``out_*``. A disabled ensemble, or a length of 0, holds its alarm at 0 and drops an open
+window. Another mark of e inside an open window closes it early, gives the alarm from the partial sum,
+and opens a new window.
+
+Status on the output link
+-------------------------
+
+Status words leave on ``out_*`` with type 2, only in cycles in which no cancelled sample leaves. They wait
+in a queue of eight words; a word that finds the queue full is dropped and counted. Words from one
+source keep their order. The order between words of different sources follows the cycles in which they
+arose, which is not defined at sample level. The words are listed in the interface description.
+
+Reset
+-----
+
+``rst_n`` is active low. Asserting it clears every register of the block at once, asynchronously: the
+configuration to its reset values, the counters, queues, estimate buffer and pipelines to empty, the
+refresh engine to idle, ``out_valid`` and ``alarm`` to 0. The SRAM contents are not cleared and are
+random at power-up, so an ensemble's estimates are 0 only once it is enabled with loaded taps.
+
+The release passes through a two-stage synchroniser. If ``rst_n`` is high at rising edge r, the block
+accepts its first word on ``rx_*`` and ``ref_*`` at edge r + 2. Words at earlier edges are ignored, so no
+port accepts a transfer while the logic behind it is in reset. The minimum reset length is two rising
+edges of ``clk`` with ``rst_n`` low. With ``test_mode`` high the synchroniser is bypassed and the internal
+reset follows ``rst_n``, so that scan shift controls it from the pin.
+
+There is one clock and one reset, so a reset always resets the whole block.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop, in eight chains stitched by placement, from ``scan_in[c]`` to
+``scan_out[c]``. Shift mode has ``scan_en = 1`` and ``test_mode = 1`` at 25 MHz. The refresh engine's clock
+gate takes ``scan_en`` on its test input, so its registers shift. In functional mode ``scan_en`` and
+``test_mode`` are 0, and ``scan_out`` is 0 until the chains are stitched.
