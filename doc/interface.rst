@@ -213,7 +213,7 @@ Tags 0 to 2. Registers marked "disabled only" accept writes only while ``CTRL.en
      - read
      - 15:0
      - 0
-     - uncancelled samples of the enabled ensemble, saturating
+     - uncancelled samples of the enabled and aligned ensemble, saturating
    * - 0x12
      - ``OVERRUNS``
      - read
@@ -334,8 +334,8 @@ Tag 3.
      - 0
      - status words dropped on a full queue, saturating
 
-An engine busy cycle is one in which a group occupies the FIR engine, stall cycles included. A group
-without stalls occupies 60 + L cycles. The counters are 32 bits and wrap.
+An engine busy cycle is one in which a group occupies the FIR engine and advances; stall cycles are
+not counted. A group occupies 60 + L such cycles. The counters are 32 bits and wrap.
 
 Output link
 -----------

@@ -135,8 +135,9 @@ A group g of ensemble e is eligible when all of these hold:
 - its buffer slot is free, which means that sample (g - 1) L of e has been received;
 - its first sample has not been received yet (a group whose first output has already left is skipped,
   and the scheduler moves on to the next group of e);
-- the second-newest reference sample that it needs, ``x[gL + L - 2 - D_e]``, is present, or reads as 0
-  (before the alignment, or below the first aligned index).
+- the reference of e is aligned;
+- the second-newest reference sample that it needs, ``x[gL + L - 2 - D_e]``, is present, or lies below the
+  first aligned index and reads as 0.
 
 Among eligible groups the scheduler starts the one with the earliest deadline, which is the one whose
 first output index lies the fewest samples ahead of its ensemble's receive count. A tie goes to the
@@ -149,6 +150,12 @@ reference sample is missing, and the engine stalls. A group that has stalled for
 (one ensemble sample period) waiting for reference samples is abandoned, so that one silent reference
 link cannot stop the other ensembles, and its outputs count as underruns. A group of an ensemble that is
 disabled is abandoned at once.
+
+Until its reference is aligned, an enabled ensemble gets no groups, and its samples leave uncancelled
+without counting as underruns. Every estimate before the alignment would be 0 (r = 0 for every E), so
+the output words are the same as if they had been cancelled. Right after an alignment the first group
+may come too late for its first samples, which then count as underruns; their words are again those of
+a zero estimate, but the count depends on timing.
 
 With this rule the outputs are bit-exact at sample level whenever no underrun occurs. The outputs of
 an ensemble whose reference stops after sample M are cancelled for every group with
