@@ -1,0 +1,1073 @@
+import math
+from collections import deque
+
+TAPS = 60
+POINTS = 512
+REGION = 170
+SKIP = 3160
+CAPTURE = 2048
+REFRESH_DEADLINE = 8000
+TAP_READ_WAIT = 250     # cycles allowed for a TAP_READ to find a free bank cycle
+READ_WAIT = 4
+GROUP_ABANDON = 59
+
+
+class ModelError(Exception):
+    pass
+
+
+# ARITHMETIC
+
+def sat(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def rhu(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def round_estimate(y, exponent):
+    if exponent == 0:
+        return y
+    return (y + (1 << (exponent - 1)) - 1) >> exponent
+
+
+def cancel_part(rx, y, exponent):
+    return sat(rx - sat(round_estimate(y, exponent), 13), 12)
+
+
+def fir_sum(taps, window):
+    """window[k] is x[n - D - k]; both are lists of (i, q)."""
+    y_i = 0
+    y_q = 0
+    for (h_i, h_q), (x_i, x_q) in zip(taps, window):
+        y_i += h_i * x_i - h_q * x_q
+        y_q += h_i * x_q + h_q * x_i
+    return y_i, y_q
+
+
+# TWIDDLES AND PATTERN
+
+def round_away(value):
+    return int(math.copysign(math.floor(abs(value) + 0.5), value))
+
+
+def twiddle_words():
+    words = []
+    for k in range(128):
+        real = round_away(16384 * math.cos(2 * math.pi * k / POINTS))
+        imag = round_away(-16384 * math.sin(2 * math.pi * k / POINTS))
+        words.append(((real & 0xFFFF) << 16) | (imag & 0xFFFF))
+    return words
+
+
+def pattern_words(bits):
+    """bits[c] = (b0, b1) for carrier c = 0..383, packed into words 128..151."""
+    words = []
+    for word in range(24):
+        value = 0
+        for slot in range(16):
+            b0, b1 = bits[16 * word + slot]
+            value |= b0 << (2 * slot)
+            value |= b1 << (2 * slot + 1)
+        words.append(value)
+    return words
+
+
+def carrier_of_bin(bin_number):
+    if 1 <= bin_number <= 192:
+        return bin_number - 1
+    if 320 <= bin_number <= 511:
+        return bin_number - 128
+    return None
+
+
+def bin_of_carrier(carrier):
+    return carrier + 1 if carrier < 192 else carrier + 128
+
+
+def bitrev9(value):
+    result = 0
+    for bit in range(9):
+        result |= ((value >> bit) & 1) << (8 - bit)
+    return result
+
+
+def memory_word(memory, address):
+    if address not in memory:
+        raise ModelError("pattern memory word %d read before it was written" % address)
+    return memory[address]
+
+
+def twiddle(memory, k):
+    if k < 128:
+        word = memory_word(memory, k)
+        return signed(word >> 16, 16), signed(word, 16)
+    word = memory_word(memory, k - 128)
+    return signed(word, 16), -signed(word >> 16, 16)
+
+
+def pattern_bits(memory, carrier):
+    word = memory_word(memory, 128 + carrier // 16)
+    shift = 2 * (carrier % 16)
+    return (word >> shift) & 1, (word >> (shift + 1)) & 1
+
+
+# TRANSFORMS
+
+def forward_transform(points, memory):
+    x = list(points)
+    half = POINTS // 2
+    while half >= 1:
+        for base in range(0, POINTS, 2 * half):
+            for j in range(half):
+                a_r, a_i = x[base + j]
+                c_r, c_i = x[base + j + half]
+                w_r, w_i = twiddle(memory, j * 256 // half)
+                d_r = a_r - c_r
+                d_i = a_i - c_i
+                x[base + j] = (sat(rhu(a_r + c_r, 1), 16), sat(rhu(a_i + c_i, 1), 16))
+                x[base + j + half] = (sat(rhu(d_r * w_r - d_i * w_i, 15), 16),
+                                      sat(rhu(d_r * w_i + d_i * w_r, 15), 16))
+        half //= 2
+    return x
+
+
+def pattern_multiply(points, memory):
+    result = []
+    for position, (x_r, x_i) in enumerate(points):
+        carrier = carrier_of_bin(bitrev9(position))
+        if carrier is None:
+            result.append((0, 0))
+            continue
+        b0, b1 = pattern_bits(memory, carrier)
+        p_r = 1 - 2 * b0
+        p_i = 1 - 2 * b1
+        result.append((sat(rhu(x_r * p_r + x_i * p_i, 1), 16),
+                       sat(rhu(x_i * p_r - x_r * p_i, 1), 16)))
+    return result
+
+
+def inverse_transform(points, memory):
+    x = list(points)
+    half = 1
+    while half < POINTS:
+        for base in range(0, POINTS, 2 * half):
+            for j in range(half):
+                a_r, a_i = x[base + j]
+                c_r, c_i = x[base + j + half]
+                w_r, w_i = twiddle(memory, j * 256 // half)
+                v_r = w_r
+                v_i = -w_i
+                t_r = c_r * v_r - c_i * v_i
+                t_i = c_r * v_i + c_i * v_r
+                x[base + j] = (sat(rhu(a_r * 16384 + t_r, 15), 16),
+                               sat(rhu(a_i * 16384 + t_i, 15), 16))
+                x[base + j + half] = (sat(rhu(a_r * 16384 - t_r, 15), 16),
+                                      sat(rhu(a_i * 16384 - t_i, 15), 16))
+        half *= 2
+    return x
+
+
+def peak_index(cir):
+    best = -1
+    peak = 0
+    for n, (c_r, c_i) in enumerate(cir):
+        power = c_r * c_r + c_i * c_i
+        if power > best:
+            best = power
+            peak = n
+    return peak
+
+
+def tap_update(active, cir, peak, delay, step):
+    shadow = []
+    for k in range(TAPS):
+        w_r, w_i = cir[(peak + delay + k) % POINTS]
+        shadow.append((sat(active[k][0] + rhu(w_r, step), 16),
+                       sat(active[k][1] + rhu(w_i, step), 16)))
+    return shadow
+
+
+def fold(capture):
+    """capture holds the 2048 output samples after the skip, oldest first."""
+    points = []
+    for i in range(512):
+        z_r = sum(capture[i + 512 * m][0] for m in range(4))
+        z_i = sum(capture[i + 512 * m][1] for m in range(4))
+        points.append((z_r, z_i))
+    return points
+
+
+def refresh_chain(points, memory, active, delay, step):
+    spectrum = forward_transform(points, memory)
+    product = pattern_multiply(spectrum, memory)
+    cir = inverse_transform(product, memory)
+    peak = peak_index(cir)
+    return peak, tap_update(active, cir, peak, delay, step), cir
+
+
+# BLOCK MODEL
+
+class Sample:
+    __slots__ = ("tag", "type", "rx", "time", "index", "word", "kind", "fate",
+                 "omitted", "ordinal", "ensemble")
+
+    def __init__(self, tag, word_type, rx, time):
+        self.tag = tag
+        self.type = word_type
+        self.rx = rx
+        self.time = time
+        self.index = None
+        self.word = None
+        self.kind = None
+        self.fate = None
+        self.omitted = False
+        self.ordinal = None
+        self.ensemble = None
+
+
+class Status:
+    def __init__(self, low, high, source, tag, address, value, sequence):
+        self.low = low
+        self.high = high
+        self.source = source
+        self.tag = tag
+        self.address = address
+        self.value = value
+        self.sequence = sequence
+
+
+class Ensemble:
+    def __init__(self, number):
+        self.number = number
+        self.bank = 0
+        self.reset_registers()
+        self.clear_runtime(0)
+
+    def reset_registers(self):
+        self.enable = False
+        self.delay = 8
+        self.exponent = 0
+        self.step = 0
+        self.mon_length = 0
+        self.mon_threshold = 0xFFFF
+        self.tap_addr = 0
+        self.tap_low = 0
+        self.bank = 0
+        self.peak = 0
+        self.peak_window = None
+        self.mon_power_log = [(-1, 0)]
+        self.underrun_log = []
+        self.alarm = 0
+        self.flip_pending = False
+        self.flip_from = None
+        self.flip_window = None
+        self.pending_flip_window = None
+
+    def clear_runtime(self, time):
+        self.enable_time = time
+        self.count = 0
+        self.rx_times = {}
+        self.aligned = False
+        self.first_aligned = None
+        self.align_time = None
+        self.ref_index = None
+        self.history = {}
+        self.out_marks = []
+        self.realigns = []
+        self.groups = {}
+        self.queue = deque()
+        self.window_open = False
+        self.window_count = 0
+        self.window_sum = 0
+
+
+class FbcModel:
+    def __init__(self, lanes=4, stall_allowance=16, long_stalls=()):
+        self.lanes = lanes
+        self.stall_allowance = stall_allowance
+        self.long_stalls = list(long_stalls)
+        self.found_stalls = []
+        self.tap_banks = [{}, {}]
+        self.pattern = {}
+        self.samples = []
+        self.status = []
+        self.alarm_events = []
+        self.suspensions = []
+        self.suspended_from = None
+        self.sequence = 0
+        self.refresh_results = []
+        self.reset_block(0)
+
+    # RESET
+
+    def reset_block(self, time):
+        self.ensembles = [Ensemble(e) for e in range(3)]
+        self.rotation = 0
+        self.mem_addr = 0
+        self.mem_low = 0
+        self.refresh_limit = 5625
+        self.rejected = 0
+        self.status_lost = 0
+        self.accept_from = time
+        self.engine = "idle"
+        self.engine_ensemble = None
+        self.engine_served = False
+        self.candidate = 0
+        self.arm_window = None
+        self.done_window = None
+        self.timeout_window = None
+        self.capture_start = None
+        self.capture = []
+        self.refresh_result = None
+
+    def apply_reset(self, time, length):
+        if length < 2:
+            raise ModelError("reset at %d shorter than two cycles" % time)
+        for ensemble in self.ensembles:
+            if ensemble.alarm:
+                raise ModelError("reset at %d while alarm %d is high" % (time, ensemble.number))
+            if ensemble.enable:
+                self.finish_groups(ensemble, time)
+                self.flush(ensemble)
+        for sample in self.samples:
+            if sample.time >= time - 2 and sample.time < time:
+                sample.omitted = True
+        if self.suspended_from is None or self.suspended_from > time - 2:
+            raise ModelError("reset at %d without a code 2 marker at or before cycle %d" % (time, time - 2))
+        banks = self.tap_banks
+        pattern = self.pattern
+        self.reset_block(time + length + 2)
+        self.tap_banks = banks
+        self.pattern = pattern
+
+    # STATUS
+
+    def send(self, low, high, source, tag, address, value):
+        self.sequence += 1
+        self.status.append(Status(low, high, source, tag, address, value, self.sequence))
+
+    # SAMPLE FATES
+
+    def present_time(self, ensemble, index):
+        if index < ensemble.first_aligned:
+            return ensemble.align_time
+        entry = ensemble.history.get(index)
+        return None if entry is None else entry[2]
+
+    def group_fate(self, ensemble, group, last_time, final):
+        lanes = self.lanes
+        first = group * lanes
+        t_first = ensemble.rx_times[first]
+        if not ensemble.aligned or ensemble.align_time >= t_first:
+            return "dead"
+        if group == 0:
+            t_slot = ensemble.enable_time + 1
+        else:
+            t_slot = ensemble.rx_times[(group - 1) * lanes] + 1
+        t_second = self.present_time(ensemble, first + lanes - 2 - ensemble.delay)
+        if t_second is None or t_second + 1 >= t_first:
+            return "dead"
+        t_eligible = max(t_second + 1, ensemble.align_time + 1, t_slot)
+        if t_eligible >= t_first:
+            return "dead"
+        t_newest = self.present_time(ensemble, first + lanes - 1 - ensemble.delay)
+        if t_newest is None or t_newest > t_eligible + 100:
+            # This group can start and stall until it is abandoned, delaying every other group.
+            self.found_stalls.append((ensemble.number, t_eligible, t_first + 60 + lanes + GROUP_ABANDON))
+        if t_newest is None or t_newest > t_first:
+            if final:
+                if t_newest is None or t_newest >= last_time:
+                    return "dead"
+                return "undefined"
+            return None
+        allowance = self.stall_allowance
+        for number, low, high in self.long_stalls:
+            if number != ensemble.number and low <= t_first and high >= t_eligible:
+                allowance += GROUP_ABANDON
+        need = 3 * (60 + lanes) + 8 + allowance
+        finish = max(t_eligible + need, t_newest + 12 + allowance)
+        if finish < t_first and t_newest - t_eligible <= 100:
+            return "safe"
+        # Between the two bounds the outcome depends on the scheduler's cycle timing, which is
+        # not defined at sample level, so these words are checked by tag and type only.
+        return "undefined"
+
+    def estimate(self, ensemble, sample, bank):
+        window = []
+        nonzero = False
+        for k in range(TAPS):
+            index = sample.index - ensemble.delay - k
+            if index < ensemble.first_aligned or index not in ensemble.history:
+                window.append((0, 0))
+            else:
+                value = ensemble.history[index]
+                window.append((value[0], value[1]))
+                nonzero = nonzero or value[0] != 0 or value[1] != 0
+        if not nonzero:
+            return 0, 0
+        taps = []
+        for k in range(TAPS):
+            word = self.tap_banks[bank].get((ensemble.number << 6) | k)
+            if word is None:
+                raise ModelError("ensemble %d uses tap %d of bank %d before it was written"
+                                 % (ensemble.number, k, bank))
+            taps.append(word)
+        return fir_sum(taps, window)
+
+    def realigned_window(self, ensemble, sample):
+        newest = sample.index - ensemble.delay
+        oldest = newest - TAPS + 1
+        for low, high in ensemble.realigns:
+            if newest >= low and oldest < high:
+                return True
+        return False
+
+    def apply_fate(self, ensemble, sample, fate, bank):
+        sample.fate = fate
+        rx_i, rx_q = sample.rx
+        if fate == "unaligned":
+            sample.word = (rx_i, rx_q)
+            sample.kind = 0
+            return
+        if fate == "dead":
+            sample.word = (rx_i, rx_q)
+            sample.kind = 0
+            ensemble.underrun_log.append((sample.time + 1, 1))
+            return
+        y_i, y_q = self.estimate(ensemble, sample, bank)
+        word = (cancel_part(rx_i, y_i, ensemble.exponent), cancel_part(rx_q, y_q, ensemble.exponent))
+        if fate == "safe":
+            sample.word = word
+            sample.kind = 2 if self.realigned_window(ensemble, sample) else 0
+            return
+        ensemble.underrun_log.append((sample.time + 1, None))
+        if word == (rx_i, rx_q) and not self.realigned_window(ensemble, sample):
+            sample.word = word
+            sample.kind = 0
+        else:
+            sample.word = word
+            sample.kind = 2
+
+    def resolve(self, ensemble, group, final, last_time):
+        record = ensemble.groups[group]
+        if record["fate"] is None:
+            fate = self.group_fate(ensemble, group, last_time, final)
+            if fate is None:
+                return
+            record["fate"] = fate
+            record["bank"] = self.group_bank(ensemble, group, fate)
+        for sample in record["entries"]:
+            if sample.fate is None:
+                self.apply_fate(ensemble, sample, record["fate"], record["bank"])
+
+    def group_bank(self, ensemble, group, fate):
+        first = group * self.lanes
+        if ensemble.flip_from is not None and first >= ensemble.flip_from:
+            if fate != "safe":
+                raise ModelError("the flip group %d of ensemble %d is not computed in time"
+                                 % (group, ensemble.number))
+            t_first = ensemble.rx_times[first]
+            low = max(self.present_time(ensemble, first + self.lanes - 2 - ensemble.delay) + 1,
+                      ensemble.rx_times[(group - 1) * self.lanes] + 1)
+            ensemble.bank ^= 1
+            ensemble.flip_pending = False
+            ensemble.flip_from = None
+            ensemble.flip_window = (low, t_first)
+            self.send(low, t_first, "refresh", ensemble.number, 0x83, ensemble.bank)
+            if self.engine == "idle":
+                self.arm(low, t_first)
+        return ensemble.bank
+
+    def finish_groups(self, ensemble, time):
+        for group in sorted(ensemble.groups):
+            record = ensemble.groups[group]
+            if record["fate"] is None:
+                last = max(sample.time for sample in record["entries"])
+                self.resolve(ensemble, group, True, last)
+
+    def flush(self, ensemble):
+        while ensemble.queue and ensemble.queue[0].fate is not None:
+            self.sink(ensemble, ensemble.queue.popleft())
+
+    def require_flushed(self, ensemble, time, what):
+        if ensemble.queue:
+            raise ModelError("%s at %d while samples of ensemble %d are unresolved"
+                             % (what, time, ensemble.number))
+
+    # RECEIVE LINK
+
+    def receive_sample(self, time, tag, word_type, rx):
+        sample = Sample(tag, word_type, rx, time)
+        self.samples.append(sample)
+        ensemble = self.ensembles[tag]
+        if not ensemble.enable:
+            sample.word = rx
+            sample.kind = 0
+            sample.fate = "disabled"
+            return
+        sample.ensemble = tag
+        sample.index = ensemble.count
+        ensemble.count += 1
+        ensemble.rx_times[sample.index] = time
+        lanes = self.lanes
+        group = sample.index // lanes
+        if word_type == 1:
+            ensemble.out_marks.append((time + 2, sample.index))
+            if self.engine == "computing" and self.engine_ensemble == tag:
+                raise ModelError("receive mark of ensemble %d at %d while its taps may be ready"
+                                 % (tag, time))
+            if ensemble.flip_pending and ensemble.flip_from is None:
+                ensemble.flip_from = sample.index + 2 * lanes
+        record = ensemble.groups.setdefault(group, {"fate": None, "bank": None, "entries": []})
+        record["entries"].append(sample)
+        ensemble.queue.append(sample)
+        for old in [g for g in ensemble.groups if g < group - 2]:
+            del ensemble.groups[old]
+        if not ensemble.aligned or ensemble.align_time >= time:
+            sample.fate = "unaligned"
+            sample.word = rx
+            sample.kind = 0
+            if sample.index % lanes == 0:
+                record["fate"] = "dead"
+                record["bank"] = ensemble.bank
+        else:
+            final = sample.index % lanes == lanes - 1
+            self.resolve(ensemble, group, final, time)
+        self.flush(ensemble)
+
+    def control(self, time, tag, address, data):
+        if tag == 3:
+            self.global_write(time, address, data)
+            return
+        ensemble = self.ensembles[tag]
+        if address == 0x00:
+            self.write_enable(time, ensemble, data & 1)
+        elif address in (0x01, 0x02, 0x03, 0x06, 0x07, 0x08, 0x09):
+            if ensemble.enable:
+                self.rejected = min(self.rejected + 1, 0xFFFF)
+                return
+            if address == 0x01:
+                if 8 <= data <= 96:
+                    ensemble.delay = data
+                else:
+                    self.rejected = min(self.rejected + 1, 0xFFFF)
+            elif address == 0x02:
+                ensemble.exponent = data & 0xF
+            elif address == 0x03:
+                ensemble.step = data & 0xF
+            elif address == 0x06:
+                ensemble.tap_addr = data & 0x3F
+            elif address == 0x07:
+                ensemble.tap_low = data
+            elif address == 0x08:
+                word = (signed(data, 16), signed(ensemble.tap_low, 16))
+                self.tap_banks[ensemble.bank ^ 1][(tag << 6) | ensemble.tap_addr] = word
+                ensemble.tap_addr = (ensemble.tap_addr + 1) & 0x3F
+            else:
+                ensemble.bank ^= 1
+        elif address == 0x04:
+            self.require_flushed(ensemble, time, "MON_LENGTH write")
+            if ensemble.window_open:
+                raise ModelError("MON_LENGTH of ensemble %d written in an open window" % tag)
+            ensemble.mon_length = data & 0xFFF
+            if ensemble.mon_length == 0 and ensemble.alarm:
+                raise ModelError("monitor of ensemble %d switched off with its alarm high" % tag)
+        elif address == 0x05:
+            self.require_flushed(ensemble, time, "MON_THRESHOLD write")
+            if ensemble.window_open:
+                raise ModelError("MON_THRESHOLD of ensemble %d written in an open window" % tag)
+            ensemble.mon_threshold = data
+        elif address == 0x0A:
+            self.tap_read(time, ensemble, data)
+
+    def write_enable(self, time, ensemble, value):
+        if value and not ensemble.enable:
+            ensemble.enable = True
+            ensemble.clear_runtime(time + 1)
+            if self.engine == "idle":
+                self.arm(time + 1, time + 1)
+        elif not value and ensemble.enable:
+            self.finish_groups(ensemble, time)
+            self.flush(ensemble)
+            self.require_flushed(ensemble, time, "disable")
+            if ensemble.alarm:
+                raise ModelError("ensemble %d disabled with its alarm high" % ensemble.number)
+            ensemble.enable = False
+            ensemble.window_open = False
+            ensemble.flip_pending = False
+            ensemble.flip_from = None
+            if self.engine != "idle" and self.engine_ensemble == ensemble.number:
+                self.check_settled(time, "disable of the served ensemble")
+                self.missed(time + 1, time + 1, 2)
+
+    def tap_read(self, time, ensemble, data):
+        low = time + 1
+        high = time + 1 + TAP_READ_WAIT
+        windows = [ensemble.flip_window, ensemble.pending_flip_window]
+        if self.engine == "computing" and self.engine_ensemble == ensemble.number:
+            windows.append(self.done_window)
+        for window in windows:
+            if window and window[0] <= high and window[1] >= low:
+                raise ModelError("TAP_READ of ensemble %d at %d meets a refresh update or flip"
+                                 % (ensemble.number, time))
+        bank = ensemble.bank ^ ((data >> 8) & 1)
+        word = self.tap_banks[bank].get((ensemble.number << 6) | (data & 0x3F))
+        if word is None:
+            raise ModelError("TAP_READ of an unwritten tap at %d" % time)
+        self.send(low, high, "tap", ensemble.number, 0x90, word[0] & 0xFFFF)
+        self.send(low, high, "tap", ensemble.number, 0x91, word[1] & 0xFFFF)
+
+    def global_write(self, time, address, data):
+        if address == 0x00:
+            value = data & 1
+            if value and not self.rotation:
+                self.rotation = 1
+                if self.engine == "idle":
+                    self.arm(time + 1, time + 1)
+            elif not value and self.rotation:
+                self.rotation = 0
+                if self.engine != "idle":
+                    self.check_settled(time, "rotation off")
+                    self.missed(time + 1, time + 1, 4)
+        elif address == 0x01:
+            self.mem_addr = data & 0xFF
+        elif address == 0x02:
+            self.mem_low = data
+        elif address == 0x03:
+            self.check_settled(time, "pattern write")
+            if self.rotation or self.engine != "idle":
+                self.rejected = min(self.rejected + 1, 0xFFFF)
+            else:
+                self.pattern[self.mem_addr] = (data << 16) | self.mem_low
+                self.mem_addr = (self.mem_addr + 1) & 0xFF
+        elif address == 0x04:
+            self.register_read(time, (data >> 8) & 3, data & 0xFF)
+        elif address == 0x05:
+            self.refresh_limit = data
+        elif address == 0x06:
+            for ensemble in self.ensembles:
+                ensemble.underrun_log.append((time + 1, "clear"))
+            self.rejected = 0
+            self.status_lost = 0
+
+    # REGISTER READS
+
+    def register_read(self, time, tag, address):
+        low = time + 1
+        high = time + READ_WAIT
+        if tag == 3:
+            value = self.global_value(time, address)
+        else:
+            value = self.ensemble_value(time, self.ensembles[tag], address)
+        self.send(low, high, "read", tag, address, value)
+
+    def in_window(self, window, time, margin=3):
+        return window is not None and window[0] - margin <= time <= window[1] + margin
+
+    def engine_uncertain(self, time):
+        return (self.in_window(self.done_window, time) or self.in_window(self.arm_window, time)
+                or self.in_window(self.timeout_window, time))
+
+    def global_value(self, time, address):
+        if address == 0x00:
+            return self.rotation
+        if address == 0x01:
+            return self.mem_addr
+        if address == 0x05:
+            return self.refresh_limit
+        if address == 0x10:
+            if self.engine_uncertain(time):
+                return None
+            busy = self.engine != "idle"
+            if busy:
+                return self.rotation | 2 | (self.engine_ensemble << 2)
+            # Bits 3:2 of an idle engine are not defined once it has served an ensemble.
+            if self.engine_served:
+                return None
+            return self.rotation
+        if address in (0x11, 0x12, 0x13, 0x14):
+            return None
+        if address == 0x15:
+            return self.rejected
+        if address == 0x16:
+            return self.status_lost
+        return 0
+
+    def ensemble_value(self, time, ensemble, address):
+        if address == 0x00:
+            return int(ensemble.enable)
+        if address == 0x01:
+            return ensemble.delay
+        if address == 0x02:
+            return ensemble.exponent
+        if address == 0x03:
+            return ensemble.step
+        if address == 0x04:
+            return ensemble.mon_length
+        if address == 0x05:
+            return ensemble.mon_threshold
+        if address == 0x06:
+            return ensemble.tap_addr
+        if address == 0x10:
+            if (self.engine_uncertain(time) or self.in_window(ensemble.flip_window, time)
+                    or self.in_window(ensemble.pending_flip_window, time)):
+                return None
+            serving = self.engine != "idle" and self.engine_ensemble == ensemble.number
+            return (int(ensemble.enable) | (ensemble.bank << 1) | (int(ensemble.flip_pending) << 2)
+                    | (int(ensemble.aligned and ensemble.align_time <= time) << 3)
+                    | (int(serving) << 4))
+        if address == 0x11:
+            log = ensemble.underrun_log
+            return lambda: underrun_value(log, time)
+        if address == 0x12:
+            return 0
+        if address == 0x13:
+            log = ensemble.mon_power_log
+            return lambda: mon_power_value(log, time)
+        if address == 0x14:
+            if self.in_window(ensemble.peak_window, time):
+                return None
+            return ensemble.peak
+        return 0
+
+    # REFERENCE LINK
+
+    def reference(self, time, tag, word_type, value):
+        if tag == 3 or word_type > 1:
+            return
+        ensemble = self.ensembles[tag]
+        if not ensemble.enable:
+            return
+        for leave, index in ensemble.out_marks:
+            if abs(leave - time) <= 2 and word_type == 1:
+                raise ModelError("reference mark of ensemble %d at %d meets an output mark" % (tag, time))
+        latest = None
+        for leave, index in ensemble.out_marks:
+            if leave < time:
+                latest = index
+        if not ensemble.aligned:
+            if word_type != 1 or latest is None:
+                return
+            ensemble.aligned = True
+            if ensemble.first_aligned is None:
+                ensemble.first_aligned = latest
+            ensemble.align_time = time
+            index = latest
+        else:
+            index = ensemble.ref_index
+            if word_type == 1 and latest != index:
+                self.send(time, time + 2, "realign", tag, 0x82, (latest - index) & 0xFFFF)
+                ensemble.realigns.append((min(latest, index), max(latest, index) + 1))
+                index = latest
+        lead_limit = REGION - (ensemble.delay + 59 + self.lanes)
+        if index - ensemble.count > lead_limit - 1:
+            raise ModelError("reference of ensemble %d leads by %d at %d"
+                             % (tag, index - ensemble.count, time))
+        ensemble.history[index] = (value[0], value[1], time)
+        ensemble.ref_index = index + 1
+
+    # REFRESH ENGINE
+
+    def check_settled(self, time, what):
+        if self.in_window(self.done_window, time) or self.in_window(self.timeout_window, time):
+            raise ModelError("%s at %d falls inside an undefined refresh window" % (what, time))
+
+    def arm(self, low, high):
+        if not self.rotation:
+            return
+        for step in range(3):
+            number = (self.candidate + step) % 3
+            ensemble = self.ensembles[number]
+            if ensemble.enable and not ensemble.flip_pending:
+                self.engine = "armed"
+                self.engine_ensemble = number
+                self.engine_served = True
+                self.arm_window = (low, high)
+                limit = 4096 * self.refresh_limit
+                self.timeout_window = (low + limit - 4, high + limit + 4)
+                return
+
+    def missed(self, low, high, reason):
+        self.send(low, high, "refresh", self.engine_ensemble, 0x81, reason)
+        self.candidate = (self.engine_ensemble + 1) % 3
+        self.engine = "idle"
+        self.timeout_window = None
+        self.capture_start = None
+        self.arm(low, high)
+
+    def advance(self, time):
+        if self.engine in ("armed", "capturing") and self.timeout_window is not None:
+            low, high = self.timeout_window
+            if time > high:
+                self.missed(low, high, 1)
+        if self.engine == "computing" and time > self.done_window[1]:
+            self.finish_refresh()
+
+    def finish_refresh(self):
+        low, high = self.done_window
+        ensemble = self.ensembles[self.engine_ensemble]
+        peak, shadow = self.refresh_result
+        bank = ensemble.bank ^ 1
+        for k, word in enumerate(shadow):
+            self.tap_banks[bank][(ensemble.number << 6) | k] = word
+        ensemble.peak = peak
+        ensemble.peak_window = (low, high)
+        ensemble.flip_pending = True
+        ensemble.flip_from = None
+        ensemble.pending_flip_window = (low, high)
+        self.send(low, high, "refresh", ensemble.number, 0x80, peak)
+        self.candidate = (ensemble.number + 1) % 3
+        self.engine = "idle"
+        self.refresh_result = None
+        self.arm(low, high)
+
+    def refresh_sink(self, ensemble, sample):
+        if self.engine_ensemble != ensemble.number or self.engine not in ("armed", "capturing"):
+            return
+        leave = sample.time + 2
+        self.advance(leave)
+        if self.engine not in ("armed", "capturing") or self.engine_ensemble != ensemble.number:
+            return
+        if self.engine == "armed":
+            if sample.type != 1:
+                return
+            low, high = self.arm_window
+            if leave < low - 2:
+                return
+            if leave <= high + 2:
+                raise ModelError("output mark of ensemble %d at %d meets the arming" % (ensemble.number, leave))
+            self.engine = "capturing"
+            self.capture_start = sample.index
+            self.capture = []
+            return
+        if sample.type == 1:
+            self.missed(leave, leave + 2, 3)
+            return
+        offset = sample.index - self.capture_start
+        if offset < SKIP:
+            return
+        if sample.kind != 0:
+            raise ModelError("refresh capture of ensemble %d takes an undefined sample" % ensemble.number)
+        self.capture.append(sample.word)
+        if offset == SKIP + CAPTURE - 1:
+            if self.in_window(self.timeout_window, leave):
+                raise ModelError("capture end at %d meets the refresh limit" % leave)
+            active = []
+            for k in range(TAPS):
+                word = self.tap_banks[ensemble.bank].get((ensemble.number << 6) | k)
+                if word is None:
+                    raise ModelError("refresh reads unwritten active tap %d" % k)
+                active.append(word)
+            points = fold(self.capture)
+            peak, shadow, cir = refresh_chain(points, self.pattern, active, ensemble.delay, ensemble.step)
+            self.refresh_result = (peak, shadow)
+            self.refresh_results.append({"ensemble": ensemble.number, "end": leave, "peak": peak,
+                                         "active": active, "shadow": shadow, "cir": cir,
+                                         "points": points})
+            self.engine = "computing"
+            self.timeout_window = None
+            self.done_window = (leave + 1, leave + REFRESH_DEADLINE)
+
+    # MONITOR
+
+    def monitor_sink(self, ensemble, sample):
+        if ensemble.mon_length == 0:
+            return
+        if sample.type == 1:
+            if ensemble.window_open:
+                self.close_window(ensemble, sample)
+            ensemble.window_open = True
+            ensemble.window_count = 0
+            ensemble.window_sum = 0
+        if not ensemble.window_open:
+            return
+        if sample.kind != 0 or ensemble.window_sum is None:
+            ensemble.window_sum = None
+        else:
+            ensemble.window_sum += sample.word[0] ** 2 + sample.word[1] ** 2
+        ensemble.window_count += 1
+        if ensemble.window_count == ensemble.mon_length:
+            self.close_window(ensemble, sample)
+            ensemble.window_open = False
+
+    def close_window(self, ensemble, sample):
+        if ensemble.window_sum is None:
+            raise ModelError("monitor window of ensemble %d holds an undefined sample" % ensemble.number)
+        power = ensemble.window_sum >> 16
+        alarm = int(power > ensemble.mon_threshold)
+        ensemble.mon_power_log.append((sample.time + 2, min(power, 0xFFFF)))
+        if alarm != ensemble.alarm:
+            self.alarm_events.append((sample, ensemble.number, alarm))
+            ensemble.alarm = alarm
+
+    def sink(self, ensemble, sample):
+        self.monitor_sink(ensemble, sample)
+        self.refresh_sink(ensemble, sample)
+
+    # MARKERS
+
+    def marker(self, time, code):
+        if code == 2:
+            self.suspended_from = time
+        elif code == 3:
+            if self.suspended_from is None:
+                raise ModelError("code 3 marker at %d without a code 2 marker" % time)
+            self.suspensions.append((self.suspended_from, time))
+            self.suspended_from = None
+
+    # RUN
+
+    def run(self, stimulus):
+        """stimulus: (cycle, port, fields) with fields (tag, type, i, q), reset length or marker code."""
+        reset_end = None
+        last = None
+        for cycle, port, fields in sorted(stimulus, key=lambda word: (word[0], word[1])):
+            if last is not None and (cycle, port) == last:
+                raise ModelError("two words on port %d at %d" % (port, cycle))
+            last = (cycle, port)
+            if port == 3:
+                self.marker(cycle, fields)
+                continue
+            if port == 2:
+                self.apply_reset(cycle, fields)
+                reset_end = cycle + fields + 2
+                continue
+            if cycle < self.accept_from or (reset_end is not None and cycle < reset_end):
+                continue
+            self.advance(cycle)
+            tag, word_type, value_i, value_q = fields
+            if port == 0:
+                if word_type == 2:
+                    address = (value_i >> 4) & 0xFF
+                    data = ((value_i & 0xF) << 12) | (value_q & 0xFFF)
+                    self.control(cycle, tag, address, data)
+                elif word_type == 3 or tag == 3:
+                    continue
+                else:
+                    self.receive_sample(cycle, tag, word_type, (signed(value_i, 12), signed(value_q, 12)))
+            else:
+                self.reference(cycle, tag, word_type, (signed(value_i, 12), signed(value_q, 12)))
+        end = last[0] if last else 0
+        for ensemble in self.ensembles:
+            if ensemble.enable:
+                self.finish_groups(ensemble, end)
+                self.flush(ensemble)
+        if self.suspended_from is not None:
+            self.suspensions.append((self.suspended_from, end + 1))
+        return self.finish()
+
+    def finish(self):
+        for sample in self.samples:
+            leave = sample.time + 2
+            for start, stop in self.suspensions:
+                if start <= leave < stop:
+                    sample.omitted = True
+        expected = [sample for sample in self.samples if not sample.omitted]
+        for ordinal, sample in enumerate(expected):
+            sample.ordinal = ordinal
+        status = self.order_status()
+        alarms = []
+        value = 0
+        for sample, number, alarm in sorted(self.alarm_events, key=lambda event: event[0].time):
+            if sample.ordinal is None:
+                raise ModelError("alarm change at an omitted sample")
+            new = (value & ~(1 << number)) | (alarm << number)
+            if new != value:
+                alarms.append((sample.ordinal, new))
+                value = new
+        return expected, status, alarms
+
+    def order_status(self):
+        # Words of different sources must arise far apart, because their order is not defined.
+        kept = []
+        for record in self.status:
+            inside = any(start <= record.low < stop for start, stop in self.suspensions)
+            crossing = any(record.low < start <= record.high + 5 for start, stop in self.suspensions)
+            if crossing:
+                raise ModelError("status word 0x%02x of tag %d may leave around a code 2 marker"
+                                 % (record.address, record.tag))
+            if not inside:
+                kept.append(record)
+        kept.sort(key=lambda record: (record.low, record.sequence))
+        for position, record in enumerate(kept):
+            for other in kept[position + 1:]:
+                if other.low > record.high + 3:
+                    break
+                if other.source != record.source:
+                    raise ModelError("status words 0x%02x at %d..%d and 0x%02x at %d..%d have no defined order"
+                                     % (record.address, record.low, record.high,
+                                        other.address, other.low, other.high))
+        for record in kept:
+            if callable(record.value):
+                record.value = record.value()
+        return kept
+
+
+def underrun_value(log, time):
+    value = 0
+    for stamp, delta in log:
+        if stamp > time + 1:
+            continue
+        if delta == "clear":
+            if abs(stamp - (time + 1)) <= 1:
+                return None
+            value = 0
+        elif delta is None:
+            value = None
+        elif value is not None:
+            value = min(value + 1, 0xFFFF)
+    for stamp, delta in log:
+        if delta != "clear" and time - 2 <= stamp <= time + 3:
+            return None
+    return value
+
+
+def mon_power_value(log, time):
+    value = 0
+    for stamp, power in log:
+        if stamp - 2 <= time + 1 <= stamp + 6:
+            return None
+        if stamp + 6 < time + 1:
+            value = power
+    return value
+
+
+# FILE WORDS
+
+def stimulus_word(cycle, port, fields):
+    if port in (0, 1):
+        tag, word_type, value_i, value_q = fields
+        low = (tag << 28) | (word_type << 26) | ((value_i & 0xFFF) << 12) | (value_q & 0xFFF)
+    else:
+        low = fields & 0xFFFFFF
+    return (cycle << 32) | (port << 30) | low
+
+
+def control_fields(tag, address, data):
+    return (tag, 2, ((address & 0xFF) << 4) | ((data >> 12) & 0xF), data & 0xFFF)
+
+
+def expected_words(samples, status):
+    sample_words = []
+    for sample in samples:
+        kind = 0 if sample.kind == 0 else 2
+        word_i, word_q = sample.word
+        sample_words.append((kind << 30) | (sample.tag << 28) | (sample.type << 26)
+                            | ((word_i & 0xFFF) << 12) | (word_q & 0xFFF))
+    status_words = []
+    for record in status:
+        value = 0 if record.value is None else record.value
+        kind = 3 if record.value is None else 1
+        status_words.append((kind << 30) | (record.tag << 28) | (2 << 26)
+                            | ((record.address & 0xFF) << 16) | (value & 0xFFFF))
+    return sample_words + status_words

@@ -1,0 +1,212 @@
+#!/usr/bin/env python3
+import math
+import os
+import random
+import sys
+from fractions import Fraction
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from fbc_model import (FbcModel, ModelError, bin_of_carrier, bitrev9, cancel_part, control_fields, fold,
+                       forward_transform, inverse_transform, pattern_multiply, pattern_words,
+                       peak_index, refresh_chain, sat, twiddle_words)
+
+
+def direct_output(rx, y, exponent):
+    value = Fraction(rx * 2 ** exponent - y, 2 ** exponent)
+    return sat(math.floor(value + Fraction(1, 2)), 12)
+
+
+def memory(seed):
+    rng = random.Random(seed)
+    bits = [(rng.randrange(2), rng.randrange(2)) for carrier in range(384)]
+    words = twiddle_words() + pattern_words(bits)
+    return bits, dict(enumerate(words))
+
+
+def symbol(bits, rms):
+    spectrum = numpy.zeros(512, complex)
+    for carrier, (b0, b1) in enumerate(bits):
+        spectrum[bin_of_carrier(carrier)] = (1 - 2 * b0) + 1j * (1 - 2 * b1)
+    values = numpy.fft.ifft(spectrum)
+    return values * rms / numpy.sqrt(numpy.mean(values.real ** 2))
+
+
+def to_points(values):
+    return [(int(round(v.real)), int(round(v.imag))) for v in values]
+
+
+# TESTS
+
+def test_output_rounding():
+    rng = random.Random(1)
+    cases = [(3, 1, 1), (0, 1, 1), (0, -1, 1), (-2048, -(2 ** 40), 15), (2047, 2 ** 40, 0)]
+    for exponent in range(16):
+        for count in range(4000):
+            rx = rng.randint(-2048, 2047)
+            if count % 2:
+                y = (rng.randint(-2 ** 20, 2 ** 20) << exponent) + (1 << exponent >> 1)
+            else:
+                y = rng.randint(-2 ** 34, 2 ** 34 - 1) >> rng.randint(0, 20)
+            cases.append((rx, y, exponent))
+    for rx, y, exponent in cases:
+        block = cancel_part(rx, y, exponent)
+        direct = direct_output(rx, y, exponent)
+        assert block == direct, "rx %d y %d E %d gives %d, direct %d" % (rx, y, exponent, block, direct)
+    assert cancel_part(3, 1, 1) == 3
+
+
+def test_transforms_against_numpy():
+    # Each radix-2 stage adds at most half a unit per part, and the later stages do not grow it.
+    bound = 9 * 0.5 * math.sqrt(2) + 0.5
+    bits, words = memory(2)
+    rng = random.Random(3)
+    for trial in range(3):
+        points = [(rng.randint(-8191, 8191), rng.randint(-8191, 8191)) for i in range(512)]
+        spectrum = forward_transform(points, words)
+        natural = numpy.zeros(512, complex)
+        for position, (x_r, x_i) in enumerate(spectrum):
+            natural[bitrev9(position)] = x_r + 1j * x_i
+        reference = numpy.fft.fft(numpy.array([a + 1j * b for a, b in points])) / 512
+        error = numpy.max(numpy.abs(natural - reference))
+        assert error < bound, "forward transform off by %.2f" % error
+
+        product = pattern_multiply(spectrum, words)
+        response = inverse_transform(product, words)
+        product_natural = numpy.zeros(512, complex)
+        for position, (y_r, y_i) in enumerate(product):
+            product_natural[bitrev9(position)] = y_r + 1j * y_i
+        reference = numpy.fft.ifft(product_natural)
+        got = numpy.array([a + 1j * b for a, b in response])
+        error = numpy.max(numpy.abs(got - reference))
+        assert error < bound, "inverse transform off by %.2f" % error
+
+
+def test_delta_through_refresh():
+    bits, words = memory(4)
+    shape = symbol(bits, 300)
+    start, delay, tap, step = 5, 30, 7, 0
+    capture = []
+    for u in range(2048):
+        value = shape[(u - start) % 512] + 0.25 * shape[(u - start - delay - tap) % 512]
+        capture.append(value)
+    active = [(100, -100)] * 60
+    peak, shadow, cir = refresh_chain(fold(to_points(capture)), words, active, delay, step)
+    assert peak == start, "peak at %d, expected %d" % (peak, start)
+    change = [abs(complex(s[0] - a[0], s[1] - a[1])) for s, a in zip(shadow, active)]
+    assert change.index(max(change)) == tap, "largest update at tap %d" % change.index(max(change))
+    ratio = abs(complex(*cir[(start + delay + tap) % 512])) / abs(complex(*cir[start]))
+    assert abs(ratio - 0.25) < 0.03, "echo to peak ratio %.3f" % ratio
+
+
+def test_refresh_moves_taps_toward_channel():
+    bits, words = memory(5)
+    shape = symbol(bits, 300)
+    delay, exponent, step = 40, 6, 0
+    channel = {0: 0.30 + 0.10j, 1: -0.15 + 0.20j, 2: 0.08 - 0.05j, 3: 0.04j}
+    target = [complex(round(channel.get(k, 0).real * 64), round(channel.get(k, 0).imag * 64))
+              for k in range(60)]
+    active = [0.4 * value for value in target]
+    active = [(int(round(v.real)), int(round(v.imag))) for v in active]
+    reference = to_points(shape)
+    capture = []
+    for u in range(2048):
+        value = complex(*reference[u % 512])
+        for k in range(60):
+            residual = target[k] - complex(*active[k])
+            x = complex(*reference[(u - delay - k) % 512])
+            value += residual * x / 2 ** exponent
+        capture.append(value)
+    peak, shadow, cir = refresh_chain(fold(to_points(capture)), words, active, delay, step)
+
+    def error(taps):
+        return math.sqrt(sum(abs(complex(*tap) - goal) ** 2 for tap, goal in zip(taps, target)))
+    before = error(active)
+    after = error(shadow)
+    assert peak == 0, "peak at %d" % peak
+    assert after < 0.7 * before, "tap error %.1f before and %.1f after" % (before, after)
+
+
+def test_peak_tie():
+    cir = [(0, 0)] * 512
+    cir[128] = (30, -40)
+    cir[1] = (-50, 0)
+    cir[300] = (0, 50)
+    cir[2] = (48, 10)
+    assert peak_index(cir) == 1, "peak %d" % peak_index(cir)
+    cir[0] = (40, 30)
+    assert peak_index(cir) == 0, "peak %d" % peak_index(cir)
+
+
+def test_mark_in_flight():
+    period = 58.59375
+    delay, latency, phase = 8, 0, 20
+    rng = random.Random(6)
+    stimulus = []
+    taps = [(rng.randint(-4096, 4096), rng.randint(-4096, 4096)) for k in range(60)]
+    cycle = 0
+    for address, data in [(0x01, delay), (0x02, 15), (0x06, 0)]:
+        stimulus.append((cycle, 0, control_fields(0, address, data)))
+        cycle += 1
+    for h_i, h_q in taps:
+        stimulus.append((cycle, 0, control_fields(0, 0x07, h_q & 0xFFFF)))
+        stimulus.append((cycle + 1, 0, control_fields(0, 0x08, h_i & 0xFFFF)))
+        cycle += 2
+    stimulus.append((cycle, 0, control_fields(0, 0x09, 0)))
+
+    lines = 900
+    first_mark, second_mark = 10, 500
+    times = [200 + int(line * period) for line in range(lines)]
+    rx = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for line in range(lines)]
+    ref = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for line in range(lines)]
+    for line in range(lines):
+        word_type = int(line in (first_mark, second_mark))
+        stimulus.append((times[line], 0, (0, word_type) + rx[line]))
+        stimulus.append((times[line] + round(latency * period) + phase, 1, (0, word_type) + ref[line]))
+    # enable just after the first mark has left, read STATE after each reference mark
+    stimulus.append((times[first_mark] + 5, 0, control_fields(0, 0x00, 1)))
+    stimulus.append((times[first_mark + latency + 2] + 7, 0, control_fields(3, 0x04, 0x010)))
+    stimulus.append((times[second_mark + latency + 2] + 7, 0, control_fields(3, 0x04, 0x010)))
+    samples, status, alarms = FbcModel().run(stimulus)
+
+    states = [record.value for record in status if record.address == 0x10]
+    assert states == [0x3, 0xB], "STATE reads %s" % states
+    base = first_mark + 1
+    for sample in samples:
+        if sample.index is None or sample.index < second_mark - base + delay + 70:
+            continue
+        n = sample.index
+        y_i = y_q = 0
+        for k in range(60):
+            index = n - delay - k
+            if index >= second_mark - base:
+                x_i, x_q = ref[index + base]
+                y_i += taps[k][0] * x_i - taps[k][1] * x_q
+                y_q += taps[k][0] * x_q + taps[k][1] * x_i
+        line = n + base
+        expected = (cancel_part(rx[line][0], y_i, 15), cancel_part(rx[line][1], y_q, 15))
+        assert sample.word == expected, "output %d is %s, expected %s" % (n, sample.word, expected)
+        assert sample.kind == 0
+
+
+TESTS = [test_output_rounding, test_transforms_against_numpy, test_delta_through_refresh,
+         test_refresh_moves_taps_toward_channel, test_peak_tie, test_mark_in_flight]
+
+
+def main():
+    failed = 0
+    for test in TESTS:
+        try:
+            test()
+            print("PASS %s" % test.__name__)
+        except (AssertionError, ModelError) as error:
+            failed += 1
+            print("FAIL %s: %s" % (test.__name__, error))
+    print("%d passed, %d failed" % (len(TESTS) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

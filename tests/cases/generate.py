@@ -1,0 +1,947 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+
+import numpy
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+from fbc_model import (FbcModel, ModelError, SKIP, CAPTURE, TAPS, READ_WAIT, TAP_READ_WAIT, bin_of_carrier, control_fields,
+                       expected_words, fold, pattern_words, refresh_chain, sat, stimulus_word,
+                       twiddle_words)
+
+PERIOD = 58.59375
+OFFSET = PERIOD / 3
+ORIGIN = 6
+SEED = 20240611
+RUNS = ["workload", "refresh", "stalls", "rounding", "startup", "silent", "config", "reset",
+        "missed", "peak_tie", "monitor"]
+
+# REGISTER ADDRESSES
+CTRL, DELAY, EXPONENT, STEP, MON_LENGTH, MON_THRESHOLD = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
+TAP_ADDR, TAP_DATA_LO, TAP_DATA_HI, SWAP, TAP_READ = 0x06, 0x07, 0x08, 0x09, 0x0A
+STATE, UNDERRUNS, OVERRUNS, MON_POWER, PEAK = 0x10, 0x11, 0x12, 0x13, 0x14
+ROTATION, MEM_ADDR, MEM_DATA_LO, MEM_DATA_HI, READ, REFRESH_LIMIT, CLEAR = 0, 1, 2, 3, 4, 5, 6
+ENGINE, BUSY_LO, BUSY_HI, OUTPUTS_LO, OUTPUTS_HI, REJECTED, STATUS_LOST = (
+    0x10, 0x11, 0x12, 0x13, 0x14, 0x15, 0x16)
+GLOBAL = 3
+
+
+class Case:
+    def __init__(self, name, lanes, seed):
+        self.name = name
+        self.lanes = lanes
+        self.rng = random.Random("%s-%d" % (name, seed))
+        self.rx = {}
+        self.ref = {}
+        self.other = []
+        self.sample_cycles = set()
+        self.cursor = 0
+        self.read_until = -10
+        self.tap_until = -10
+        self.stall_allowance = 16
+        self.notes = []
+
+    def rx_time(self, ensemble, line):
+        return ORIGIN + int(math.floor(line * PERIOD + ensemble * OFFSET + 0.5))
+
+    def first_line_after(self, ensemble, cycle):
+        line = max(0, int((cycle - ORIGIN) / PERIOD) - 1)
+        while self.rx_time(ensemble, line) <= cycle:
+            line += 1
+        return line
+
+    # STREAMS
+
+    def samples(self, ensemble, lines, value, word_type):
+        for line in lines:
+            cycle = self.rx_time(ensemble, line)
+            i, q = value(line)
+            self.rx[cycle] = (ensemble, word_type(line), sat(i, 12), sat(q, 12))
+            self.sample_cycles.add(cycle)
+
+    def reference(self, ensemble, lines, value, word_type, latency, phase, jitter=None):
+        for line in lines:
+            cycle = self.rx_time(ensemble, line) + round(latency * PERIOD) + phase
+            if jitter:
+                cycle += jitter(line)
+            while cycle in self.ref:
+                cycle += 1
+            i, q = value(line)
+            self.ref[cycle] = (ensemble, word_type(line), sat(i, 12), sat(q, 12))
+
+    # CONTROL WORDS
+
+    def free(self, cycle):
+        if cycle in self.rx or cycle < 0:
+            return False
+        return not any(cycle + step in self.sample_cycles for step in range(-3, 4))
+
+    def at(self, cycle):
+        self.cursor = max(self.cursor, cycle)
+
+    def control(self, tag, address, data, gap=1):
+        # Words from different status sources are kept apart, because their order is not defined.
+        if tag == GLOBAL and address == READ:
+            self.at(self.tap_until + 4)
+        elif address == TAP_READ and tag != GLOBAL:
+            self.at(self.read_until + 4)
+        elif address in (CTRL, ROTATION):
+            self.at(max(self.read_until, self.tap_until) + 4)
+            gap = max(gap, 10)
+        cycle = self.cursor
+        while not self.free(cycle):
+            cycle += 1
+        self.rx[cycle] = control_fields(tag, address, data & 0xFFFF)
+        self.cursor = cycle + gap
+        if tag == GLOBAL and address == READ:
+            self.read_until = cycle + READ_WAIT
+        elif address == TAP_READ and tag != GLOBAL:
+            self.tap_until = cycle + 1 + TAP_READ_WAIT
+        return cycle
+
+    def read(self, tag, address):
+        return self.control(GLOBAL, READ, (tag << 8) | address)
+
+    def configure(self, ensemble, delay, exponent, step=0):
+        self.control(ensemble, DELAY, delay)
+        self.control(ensemble, EXPONENT, exponent)
+        self.control(ensemble, STEP, step)
+
+    def load_taps(self, ensemble, taps, swap=True, gap=1):
+        self.control(ensemble, TAP_ADDR, 0, gap)
+        for h_i, h_q in taps:
+            self.control(ensemble, TAP_DATA_LO, h_q, gap)
+            self.control(ensemble, TAP_DATA_HI, h_i, gap)
+        if swap:
+            self.control(ensemble, SWAP, 0, gap)
+
+    def load_pattern(self, words):
+        self.control(GLOBAL, MEM_ADDR, 0)
+        for word in words:
+            self.control(GLOBAL, MEM_DATA_LO, word & 0xFFFF)
+            self.control(GLOBAL, MEM_DATA_HI, word >> 16)
+
+    def marker(self, cycle, code):
+        self.other.append((cycle, 3, code))
+
+    def reset(self, cycle, length):
+        self.other.append((cycle, 2, length))
+
+    def end(self, cycle):
+        self.marker(cycle, 0)
+        self.end_cycle = cycle
+
+    # OUTPUT
+
+    def stimulus(self):
+        words = [(cycle, 0, fields) for cycle, fields in self.rx.items()]
+        words += [(cycle, 1, fields) for cycle, fields in self.ref.items()]
+        words += self.other
+        words = [word for word in words if word[0] < self.end_cycle or word[1] == 3]
+        return sorted(words, key=lambda word: (word[0], word[1]))
+
+    def build(self):
+        stimulus = self.stimulus()
+        long_stalls = []
+        try:
+            # A second pass widens the deadline of groups that an abandoned group may delay.
+            while True:
+                model = FbcModel(self.lanes, self.stall_allowance, long_stalls)
+                samples, status, alarms = model.run(stimulus)
+                found = sorted(set(model.found_stalls))
+                if found == long_stalls:
+                    break
+                long_stalls = found
+        except ModelError as error:
+            raise SystemExit("%s: %s" % (self.name, error))
+        self.model = model
+        self.result = (stimulus, samples, status, alarms)
+        return model
+
+    def write(self, root):
+        stimulus, samples, status, alarms = self.result
+        if stimulus[-1][1:] != (3, 0):
+            raise SystemExit("%s: the last stimulus word is not the end-of-test marker" % self.name)
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "stimulus.hex"), "w") as handle:
+            for cycle, port, fields in stimulus:
+                handle.write("%016x\n" % stimulus_word(cycle, port, fields))
+        with open(os.path.join(folder, "expected.hex"), "w") as handle:
+            for word in expected_words(samples, status):
+                handle.write("%08x\n" % word)
+        with open(os.path.join(folder, "alarms.hex"), "w") as handle:
+            for ordinal, value in alarms:
+                handle.write("%016x\n" % ((ordinal << 32) | value))
+        kinds = [sample.kind for sample in samples]
+        return {"cycles": stimulus[-1][0], "samples": len(samples), "loose": kinds.count(2),
+                "status": len(status), "loose_status": sum(1 for s in status if s.value is None),
+                "alarms": len(alarms)}
+
+
+# SIGNALS
+
+def smallest_margin(lanes):
+    """Smallest supported D - T for the lane count."""
+    return lanes + 3
+
+
+def random_complex(rng, amplitude):
+    return (rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
+
+
+def random_taps(rng, amplitude):
+    return [random_complex(rng, amplitude) for k in range(TAPS)]
+
+
+def table(rng, count, amplitude):
+    values = [random_complex(rng, amplitude) for line in range(count)]
+    return lambda line: values[line]
+
+
+def marks(first, length):
+    return lambda line: int(line >= first and (line - first) % length == 0)
+
+
+def newest_jitter(case, ensemble, first_line, delay, spread):
+    """Delays the reference word that is the newest sample of each group by 2 to spread + 1 cycles."""
+    lanes = case.lanes
+
+    def jitter(line):
+        index = line - first_line
+        if index < 0 or (index - (lanes - 1 - delay)) % lanes:
+            return 0
+        group = (index + delay) // lanes
+        return 2 + group % spread
+    return jitter
+
+
+def pattern_memory(rng):
+    bits = [(rng.randrange(2), rng.randrange(2)) for carrier in range(384)]
+    words = twiddle_words() + pattern_words(bits)
+    memory = dict(enumerate(words))
+    return bits, words, memory
+
+
+def reference_symbol(bits, rms):
+    spectrum = numpy.zeros(512, complex)
+    for carrier, (b0, b1) in enumerate(bits):
+        spectrum[bin_of_carrier(carrier)] = (1 - 2 * b0) + 1j * (1 - 2 * b1)
+    symbol = numpy.fft.ifft(spectrum)
+    symbol *= rms / numpy.sqrt(numpy.mean(symbol.real ** 2))
+    return symbol
+
+
+# RUNS
+
+def start(case, pattern=None):
+    case.at(0)
+    if pattern is not None:
+        case.load_pattern(pattern)
+
+
+def enable_all(case, settings):
+    for ensemble, setting in settings.items():
+        case.configure(ensemble, setting["delay"], setting["exponent"], setting.get("step", 0))
+        case.load_taps(ensemble, setting["taps"])
+    for ensemble in settings:
+        case.control(ensemble, CTRL, 1)
+
+
+def fir_traffic(case, lines, settings, first_marks, frame, jitters=None):
+    for ensemble in range(3):
+        setting = settings.get(ensemble)
+        rx = table(case.rng, lines, setting["rx"] if setting else 2047)
+        word_type = marks(first_marks[ensemble], frame)
+        case.samples(ensemble, range(lines), rx, word_type)
+        if setting:
+            ref = table(case.rng, lines, setting.get("ref", 2047))
+            jitter = jitters.get(ensemble) if jitters else None
+            case.reference(ensemble, range(setting.get("ref_from", 0), setting.get("ref_to", lines)),
+                           ref, word_type, setting["latency"], setting["phase"], jitter)
+
+
+def run_workload(case):
+    lines = 6830
+    rng = case.rng
+    settings = {
+        0: {"delay": 8, "latency": 0, "phase": 50, "exponent": 15, "taps": random_taps(rng, 4096), "rx": 2047},
+        1: {"delay": 40, "latency": 3, "phase": 21, "exponent": 13, "taps": random_taps(rng, 1024), "rx": 2047},
+        2: {"delay": 96, "latency": 20, "phase": 9, "exponent": 11, "taps": random_taps(rng, 256), "rx": 2047},
+    }
+    fir_traffic(case, lines, settings, (24, 25, 26), 5712)
+    start(case)
+    enable_all(case, settings)
+    case.at(case.rx_time(2, 26 + 40))
+    case.control(GLOBAL, CLEAR, 0)
+    for line in (1500, 3000, 4500):
+        case.at(case.rx_time(0, line))
+        for ensemble in range(3):
+            case.read(ensemble, STATE)
+        case.read(1, DELAY)
+        case.read(GLOBAL, REJECTED)
+    case.at(case.rx_time(0, lines - 12))
+    for ensemble in range(3):
+        case.read(ensemble, UNDERRUNS)
+    for address in (BUSY_LO, BUSY_HI, OUTPUTS_LO, OUTPUTS_HI):
+        last = case.read(GLOBAL, address)
+    case.marker(last + 40, 4)
+    case.end(case.rx_time(2, lines - 1) + 20)
+
+
+def run_stalls(case):
+    lines = 1700
+    rng = case.rng
+    case.stall_allowance = 30
+    settings = {
+        0: {"delay": 8, "latency": 0, "phase": 56, "exponent": 15, "taps": random_taps(rng, 4096), "rx": 2047},
+        1: {"delay": 1 + smallest_margin(case.lanes), "latency": 1, "phase": 30, "exponent": 14,
+            "taps": random_taps(rng, 2048), "rx": 2047},
+        2: {"delay": 40, "latency": 3, "phase": 12, "exponent": 12, "taps": random_taps(rng, 512), "rx": 2047},
+    }
+    first = (20, 720, 721)
+    word_types = [marks(first[ensemble], 1000) for ensemble in range(3)]
+    for ensemble in range(3):
+        case.samples(ensemble, range(lines), table(rng, lines, 2047), word_types[ensemble])
+    start(case)
+    for ensemble, setting in settings.items():
+        case.configure(ensemble, setting["delay"], setting["exponent"])
+        case.load_taps(ensemble, setting["taps"])
+    enables = {0: case.control(0, CTRL, 1)}
+    case.at(case.rx_time(0, 300))
+    case.control(GLOBAL, CLEAR, 0)
+    case.at(case.rx_time(0, 640))
+    case.read(0, UNDERRUNS)
+
+    # all three ensembles, ensemble 1 at the smallest supported D - T
+    case.at(case.rx_time(1, 680) - 150)
+    enables[1] = case.control(1, CTRL, 1)
+    enables[2] = case.control(2, CTRL, 1)
+    case.at(case.rx_time(0, 900))
+    case.control(GLOBAL, CLEAR, 0)
+    case.at(case.rx_time(0, lines - 10))
+    for ensemble in range(3):
+        case.read(ensemble, UNDERRUNS)
+    case.end(case.rx_time(2, lines - 1) + 20)
+
+    for ensemble, setting in settings.items():
+        base = case.first_line_after(ensemble, enables[ensemble])
+        jitter = newest_jitter(case, ensemble, base, setting["delay"], 7)
+        case.reference(ensemble, range(lines), table(rng, lines, 2047), word_types[ensemble],
+                       setting["latency"], setting["phase"], jitter)
+
+
+def run_rounding(case):
+    lines = 700
+    rng = case.rng
+    zero = [(0, 0)] * TAPS
+
+    def taps(entries):
+        result = list(zero)
+        for k, value in entries.items():
+            result[k] = value
+        return result
+
+    settings = {
+        0: {"delay": 8, "latency": 0, "phase": 7, "exponent": 0,
+            "taps": taps({0: (1, 0), 3: (0, 1), 10: (-1, 1)})},
+        1: {"delay": 20, "latency": 2, "phase": 25, "exponent": 1,
+            "taps": taps({0: (1, 0), 1: (0, -1), 7: (1, 1), 59: (-1, 0)})},
+        2: {"delay": 33, "latency": 5, "phase": 40, "exponent": 15,
+            "taps": taps({0: (16384, 0), 2: (0, 16384), 5: (-16384, 16384), 31: (16384, -16384)})},
+    }
+    extremes = [2047, -2048, -2047, 2046, 0, 1, -1]
+
+    def rx_value(line):
+        return tuple(rng.choice(extremes) if rng.random() < 0.25 else rng.randint(-2048, 2047)
+                     for part in range(2))
+
+    for ensemble, setting in settings.items():
+        values = [rx_value(line) for line in range(lines)]
+        word_type = marks(12 + ensemble, 5712)
+        case.samples(ensemble, range(lines), lambda line, values=values: values[line], word_type)
+        ref = [rx_value(line) for line in range(lines)]
+        case.reference(ensemble, range(lines), lambda line, ref=ref: ref[line], word_type,
+                       setting["latency"], setting["phase"])
+    start(case)
+    enable_all(case, settings)
+    case.at(case.rx_time(0, 120))
+    case.control(GLOBAL, CLEAR, 0)
+    case.at(case.rx_time(0, lines - 8))
+    for ensemble in range(3):
+        case.read(ensemble, UNDERRUNS)
+    case.end(case.rx_time(2, lines - 1) + 20)
+
+
+def run_startup(case):
+    lines = 1500
+    rng = case.rng
+    frame = 400
+    settings = {
+        0: {"delay": 96, "latency": 20, "phase": 10, "exponent": 15, "taps": random_taps(rng, 4096), "rx": 2047},
+        1: {"delay": 8, "latency": 0, "phase": 5, "exponent": 15, "taps": random_taps(rng, 4096), "rx": 2047},
+    }
+    first = (30, 33, 36)
+    fir_traffic(case, lines, settings, first, frame)
+    start(case)
+    for ensemble in (0, 1):
+        case.configure(ensemble, settings[ensemble]["delay"], settings[ensemble]["exponent"])
+        case.load_taps(ensemble, settings[ensemble]["taps"])
+
+    # ensemble 0 enabled just after its mark has left, with the reference mark still in flight
+    case.at(case.rx_time(0, first[0]) + 6)
+    case.control(0, CTRL, 1)
+    case.read(0, STATE)
+    case.at(case.rx_time(0, first[0]) + round(20 * PERIOD) + 40)
+    case.read(0, STATE)
+    case.at(case.rx_time(1, first[1] + frame) - 300)
+    case.control(1, CTRL, 1)
+    case.at(case.rx_time(0, first[0] + frame + 60))
+    case.read(0, STATE)
+    case.read(1, STATE)
+
+    # both again with the delays exchanged, over a history that holds old samples
+    case.at(case.rx_time(0, first[0] + 2 * frame + 200))
+    case.control(0, CTRL, 0)
+    case.control(1, CTRL, 0)
+    case.control(0, DELAY, 8)
+    case.control(1, DELAY, 96)
+    case.control(0, CTRL, 1)
+    case.control(1, CTRL, 1)
+    case.at(case.rx_time(0, lines - 8))
+    case.read(0, STATE)
+    case.read(1, STATE)
+    case.end(case.rx_time(2, lines - 1) + 20)
+
+
+def run_silent(case):
+    lines = 2000
+    rng = case.rng
+    lanes = case.lanes
+    frame = 800
+    settings = {
+        0: {"delay": 40, "latency": 3, "phase": 11, "exponent": 15, "taps": random_taps(rng, 4096), "rx": 2047},
+        1: {"delay": 48, "latency": 2, "phase": 23, "exponent": 15, "taps": random_taps(rng, 4096), "rx": 2047},
+        2: {"delay": 60, "latency": 5, "phase": 37, "exponent": 15, "taps": random_taps(rng, 4096), "rx": 2047},
+    }
+    first = (30, 31, 32)
+    word_types = [marks(first[ensemble], frame) for ensemble in range(3)]
+    for ensemble in range(3):
+        case.samples(ensemble, range(lines), table(rng, lines, 2047), word_types[ensemble])
+    start(case)
+    for ensemble, setting in settings.items():
+        case.configure(ensemble, setting["delay"], setting["exponent"])
+        case.load_taps(ensemble, setting["taps"])
+    enables = {ensemble: case.control(ensemble, CTRL, 1) for ensemble in range(3)}
+    case.at(case.rx_time(0, 150))
+    case.control(GLOBAL, CLEAR, 0)
+
+    # The first stop ends on the newest sample of a group, so no group stalls and the
+    # other ensembles keep their full margin. The second stop ends on a second-newest
+    # sample, so one group stalls until it is abandoned.
+    base = case.first_line_after(1, enables[1])
+    delay = settings[1]["delay"]
+    stop = 900
+    while (stop - base - (lanes - 1 - delay)) % lanes:
+        stop += 1
+    missing = 80
+    second_stop = 1760
+    while (second_stop - base - (lanes - 2 - delay)) % lanes:
+        second_stop += 1
+    case.notes.append("ensemble 1 silent after lines %d and %d" % (stop, second_stop))
+    case.at(case.rx_time(1, stop + missing - 5) + 25)
+    for ensemble in range(3):
+        case.read(ensemble, UNDERRUNS)
+
+    # ensemble 2 disabled just after a group has started, enabled again
+    base2 = case.first_line_after(2, enables[2])
+    line = 1100
+    while (line - base2) % lanes:
+        line += 1
+    case.at(case.rx_time(2, line) + 5)
+    case.control(2, CTRL, 0)
+    case.at(case.rx_time(2, line + 100))
+    case.control(2, CTRL, 1)
+
+    case.at(case.rx_time(0, first[0] + 2 * frame + 80))
+    case.control(GLOBAL, CLEAR, 0)
+    case.at(case.rx_time(1, second_stop - 5) + 25)
+    for ensemble in range(3):
+        case.read(ensemble, UNDERRUNS)
+    case.at(case.rx_time(0, lines - 8))
+    for ensemble in range(3):
+        case.read(ensemble, UNDERRUNS)
+    case.read(1, STATE)
+    case.end(case.rx_time(2, lines - 1) + 20)
+
+    for ensemble in range(3):
+        setting = settings[ensemble]
+        ref = table(rng, lines, 2047)
+        if ensemble == 1:
+            kept = [line for line in range(lines)
+                    if not stop < line <= stop + missing and line <= second_stop]
+        else:
+            kept = range(lines)
+        case.reference(ensemble, kept, ref, word_types[ensemble], setting["latency"], setting["phase"])
+
+
+def run_config(case):
+    lines = 2100
+    rng = case.rng
+    settings = {
+        0: {"delay": 8, "latency": 0, "phase": 30, "exponent": 15, "taps": random_taps(rng, 4096), "rx": 2047},
+        1: {"delay": 24, "latency": 1, "phase": 12, "exponent": 15, "taps": random_taps(rng, 32767), "rx": 2047},
+        2: {"delay": 40, "latency": 3, "phase": 44, "exponent": 14, "taps": random_taps(rng, 2048), "rx": 2047},
+    }
+    first = (20, 1700, 21)
+    fir_traffic(case, lines, settings, first, 5712)
+    start(case)
+
+    # register writes and readback while disabled
+    values = {0: (17, 3, 2, 100, 0x1234, 5), 1: (55, 9, 7, 4000, 0xFFFE, 63), 2: (96, 15, 15, 1, 0, 33)}
+    for ensemble, (delay, exponent, step, length, threshold, tap) in values.items():
+        case.control(ensemble, DELAY, delay)
+        case.control(ensemble, EXPONENT, exponent | 0x10)
+        case.control(ensemble, STEP, step)
+        case.control(ensemble, MON_LENGTH, length)
+        case.control(ensemble, MON_THRESHOLD, threshold)
+        case.control(ensemble, TAP_ADDR, tap)
+    case.control(GLOBAL, MEM_ADDR, 0x5A)
+    case.control(GLOBAL, REFRESH_LIMIT, 77)
+    case.control(0, DELAY, 7)
+    case.control(1, DELAY, 97)
+    case.control(2, DELAY, 0)
+    for ensemble in range(3):
+        for address in (CTRL, DELAY, EXPONENT, STEP, MON_LENGTH, MON_THRESHOLD, TAP_ADDR,
+                        TAP_DATA_LO, TAP_DATA_HI, SWAP, TAP_READ, 0x0B, STATE, UNDERRUNS,
+                        OVERRUNS, MON_POWER, PEAK, 0x15):
+            case.read(ensemble, address)
+    for address in (ROTATION, MEM_ADDR, MEM_DATA_LO, MEM_DATA_HI, READ, REFRESH_LIMIT, CLEAR, 0x07,
+                    ENGINE, REJECTED, STATUS_LOST):
+        case.read(GLOBAL, address)
+    for ensemble in range(3):
+        case.control(ensemble, MON_LENGTH, 0)
+        case.control(ensemble, MON_THRESHOLD, 0xFFFF)
+    case.control(GLOBAL, REFRESH_LIMIT, 5625)
+    case.control(GLOBAL, CLEAR, 0)
+
+    # pattern writes: accepted, refused with rotation on and idle engine
+    case.control(GLOBAL, MEM_ADDR, 0)
+    case.control(GLOBAL, MEM_DATA_LO, 0x1111)
+    case.control(GLOBAL, MEM_DATA_HI, 0x2222)
+    case.control(GLOBAL, ROTATION, 1)
+    case.control(GLOBAL, MEM_DATA_LO, 0x3333)
+    case.control(GLOBAL, MEM_DATA_HI, 0x4444)
+    case.read(GLOBAL, ENGINE)
+    case.control(GLOBAL, ROTATION, 0)
+    case.read(GLOBAL, ENGINE)
+    case.read(GLOBAL, MEM_ADDR)
+    case.read(GLOBAL, REJECTED)
+
+    # ensembles 0 and 2 running
+    for ensemble in (0, 2):
+        case.configure(ensemble, settings[ensemble]["delay"], settings[ensemble]["exponent"])
+        case.load_taps(ensemble, settings[ensemble]["taps"])
+        case.control(ensemble, CTRL, 1)
+    case.configure(1, settings[1]["delay"], settings[1]["exponent"])
+
+    # refused while enabled
+    case.at(case.rx_time(0, 200))
+    for address, data in ((DELAY, 40), (EXPONENT, 3), (STEP, 2), (TAP_ADDR, 9), (TAP_DATA_LO, 5),
+                          (TAP_DATA_HI, 6), (SWAP, 0)):
+        case.control(0, address, data)
+    case.read(GLOBAL, REJECTED)
+    case.read(0, STATE)
+    case.read(0, DELAY)
+
+    # refused pattern write with the engine armed on ensemble 0
+    case.at(case.rx_time(0, 260))
+    case.control(GLOBAL, ROTATION, 1)
+    case.read(GLOBAL, ENGINE)
+    case.control(GLOBAL, MEM_DATA_LO, 0x5555)
+    case.control(GLOBAL, MEM_DATA_HI, 0x6666)
+    case.at(case.cursor + 30)
+    case.control(GLOBAL, ROTATION, 0)
+    case.at(case.cursor + 30)
+    case.read(GLOBAL, REJECTED)
+    case.read(GLOBAL, MEM_ADDR)
+
+    # tap load of ensemble 1 at one control word per receive slot
+    case.at(case.rx_time(0, 300))
+    case.load_taps(1, settings[1]["taps"], swap=False, gap=19)
+    case.at(case.cursor + 300)
+    for k in range(TAPS):
+        case.control(1, TAP_READ, 0x100 | k, gap=40)
+    case.at(case.cursor + 300)
+    for k in range(0, TAPS, 7):
+        case.control(0, TAP_READ, k, gap=300)
+    case.at(case.cursor + 300)
+    case.read(GLOBAL, REJECTED)
+    case.control(1, SWAP, 0)
+    case.control(1, TAP_READ, 0)
+    case.control(1, TAP_READ, 59, gap=300)
+    case.read(1, STATE)
+    case.at(case.rx_time(1, first[1]) - 400)
+    case.control(1, CTRL, 1)
+
+    case.at(case.rx_time(0, lines - 6))
+    for ensemble in range(3):
+        case.read(ensemble, STATE)
+    case.read(GLOBAL, REJECTED)
+    case.end(case.rx_time(2, lines - 1) + 20)
+
+
+def run_reset(case):
+    lines = 1400
+    rng = case.rng
+    frame = 300
+    settings = {
+        0: {"delay": 8, "latency": 0, "phase": 14, "exponent": 15, "taps": random_taps(rng, 4096), "rx": 2047},
+        1: {"delay": 40, "latency": 3, "phase": 29, "exponent": 13, "taps": random_taps(rng, 1024), "rx": 2047},
+        2: {"delay": 96, "latency": 20, "phase": 45, "exponent": 15, "taps": random_taps(rng, 4096), "rx": 2047},
+    }
+    first = (20, 21, 22)
+    fir_traffic(case, lines, settings, first, frame)
+    start(case)
+    enable_all(case, settings)
+    case.control(0, MON_LENGTH, 0)
+
+    def reset_near(line, length, ensemble):
+        # rst_n falls one cycle after a sample, which is then in flight. Words are presented
+        # in the reset and in the two edges after it, where the block must ignore them.
+        cycle = case.rx_time(ensemble, line) + 1
+        release = cycle + length
+        if any(step in case.rx for step in range(cycle, release + 3)):
+            raise SystemExit("reset: no room after the release")
+        for step in (cycle, release, release + 1):
+            word = (2, 0) + random_complex(rng, 2047)
+            case.rx[step] = word
+            case.ref.setdefault(step, word)
+        return cycle, release
+
+    # first reset at the minimum length, then an access at the first accepted edge
+    cycle, release = reset_near(480, 2, 1)
+    case.at(cycle - 40)
+    case.read(1, DELAY)
+    case.marker(cycle - 2, 2)
+    case.reset(cycle, 2)
+    case.marker(release + 2, 3)
+    case.rx[release + 2] = control_fields(GLOBAL, READ, (1 << 8) | DELAY)
+    case.cursor = release + 3
+    case.read(0, STATE)
+    case.read(GLOBAL, REJECTED)
+    for ensemble, setting in settings.items():
+        case.configure(ensemble, setting["delay"], setting["exponent"])
+        case.control(ensemble, SWAP, 0)
+        case.control(ensemble, CTRL, 1)
+
+    # second reset, with a read response and a sample in flight
+    cycle, release = reset_near(900, 3, 0)
+    if cycle - 3 in case.rx:
+        raise SystemExit("reset: no room for the read in flight")
+    case.rx[cycle - 3] = control_fields(GLOBAL, READ, (GLOBAL << 8) | REJECTED)
+    case.marker(cycle - 2, 2)
+    case.reset(cycle, 3)
+    case.marker(release + 2, 3)
+    case.rx[release + 2] = control_fields(0, DELAY, 40)
+    case.cursor = release + 3
+    case.read(0, DELAY)
+    for ensemble, setting in settings.items():
+        if ensemble:
+            case.configure(ensemble, setting["delay"], setting["exponent"])
+        else:
+            case.control(0, EXPONENT, setting["exponent"])
+            case.control(0, DELAY, setting["delay"])
+        case.control(ensemble, SWAP, 0)
+        case.control(ensemble, CTRL, 1)
+    case.at(case.rx_time(0, lines - 8))
+    for ensemble in range(3):
+        case.read(ensemble, STATE)
+    case.end(case.rx_time(2, lines - 1) + 20)
+
+
+def run_missed(case):
+    lines = 1500
+    rng = case.rng
+    limit = 8
+    window = 4096 * limit
+    case.samples(0, range(lines), table(rng, lines, 2047), lambda line: int(line in (1000,)))
+    case.samples(1, range(lines), table(rng, lines, 2047), lambda line: int(line in (640, 700)))
+    case.samples(2, range(lines), table(rng, lines, 2047), lambda line: 0)
+    start(case)
+    case.control(GLOBAL, REFRESH_LIMIT, limit)
+    for ensemble in range(3):
+        case.control(ensemble, CTRL, 1)
+
+    # reason 1 for ensemble 0 (no mark), ensemble 1 armed next
+    case.at(case.rx_time(0, 20))
+    armed = case.control(GLOBAL, ROTATION, 1)
+    case.at(armed + 100)
+    case.read(GLOBAL, ENGINE)
+    case.read(0, STATE)
+    case.at(armed + window + 200)
+    case.read(GLOBAL, ENGINE)
+
+    # reason 3 for ensemble 1 (a second mark inside the capture), ensemble 2 armed next
+    case.at(case.rx_time(1, 700) + 200)
+    case.read(GLOBAL, ENGINE)
+
+    # reason 2 for ensemble 2, ensemble 0 armed next
+    case.at(case.rx_time(1, 760))
+    disabled = case.control(2, CTRL, 0)
+    case.at(disabled + 100)
+    case.read(GLOBAL, ENGINE)
+
+    # reason 1 for ensemble 0 with its mark seen and the capture short of the limit
+    rearmed = disabled + 1
+    case.at(rearmed + window + 200)
+    case.read(GLOBAL, ENGINE)
+
+    # reason 4 for ensemble 1
+    case.at(case.cursor + 2000)
+    case.control(GLOBAL, ROTATION, 0)
+    case.at(case.cursor + 30)
+    case.read(GLOBAL, ENGINE)
+    case.read(GLOBAL, REJECTED)
+    if case.rx_time(0, 1000) > rearmed + window - 2000:
+        raise SystemExit("missed: the mark of ensemble 0 comes too late")
+    case.end(case.cursor + 100)
+
+
+def run_refresh(case):
+    rng = case.rng
+    bits, words, memory = pattern_memory(rng)
+    frame = 5712
+    first = 40
+    lines = first + frame + 420
+    delay, latency, exponent, step = 40, 5, 6, 0
+    channel = {0: 0.30 + 0.10j, 1: -0.15 + 0.20j, 2: 0.08 - 0.05j, 3: 0.04j}
+    symbol = reference_symbol(bits, 300)
+
+    direct = []
+    for line in range(lines):
+        offset = line - first
+        if offset >= 0 and offset % frame < 2656:
+            direct.append(0)
+        elif offset >= 0 and offset % frame < SKIP + CAPTURE:
+            direct.append(symbol[(offset % frame - SKIP) % 512])
+        else:
+            direct.append(complex(rng.gauss(0, 300), rng.gauss(0, 300)))
+    direct = [complex(round(value.real), round(value.imag)) for value in numpy.array(direct, complex)]
+    received = []
+    for line in range(lines):
+        value = direct[line]
+        for k, gain in channel.items():
+            if line - delay - k >= 0:
+                value += gain * direct[line - delay - k]
+        received.append((round(value.real), round(value.imag)))
+    transmitted = [(int(value.real), int(value.imag)) for value in direct]
+
+    target = [(0, 0)] * TAPS
+    for k, gain in channel.items():
+        target[k] = (round(gain.real * 2 ** exponent), round(gain.imag * 2 ** exponent))
+    initial = [(round(0.4 * h_i) + rng.randint(-2, 2), round(0.4 * h_q) + rng.randint(-2, 2))
+               for h_i, h_q in target]
+
+    others = {
+        1: {"delay": 8, "latency": 0, "phase": 52, "exponent": 15, "taps": random_taps(rng, 4096)},
+        2: {"delay": 96, "latency": 20, "phase": 17, "exponent": 13, "taps": random_taps(rng, 1024)},
+    }
+    word_type = marks(first, frame)
+    case.samples(0, range(lines), lambda line: received[line], word_type)
+    once = {ensemble: (lambda line, mark=first + ensemble: int(line == mark)) for ensemble in others}
+    for ensemble in others:
+        case.samples(ensemble, range(lines), table(rng, lines, 2047), once[ensemble])
+
+    start(case, words)
+    case.configure(0, delay, exponent, step)
+    case.load_taps(0, initial)
+    for ensemble, setting in others.items():
+        case.configure(ensemble, setting["delay"], setting["exponent"])
+        case.load_taps(ensemble, setting["taps"])
+    enable = case.control(0, CTRL, 1)
+    enables = {ensemble: case.control(ensemble, CTRL, 1) for ensemble in others}
+
+    jitter = newest_jitter(case, 0, case.first_line_after(0, enable), delay, 7)
+    case.reference(0, range(lines), lambda line: transmitted[line], word_type, latency, 9, jitter)
+    for ensemble, setting in others.items():
+        jitter = newest_jitter(case, ensemble, case.first_line_after(ensemble, enables[ensemble]),
+                               setting["delay"], 7)
+        case.reference(ensemble, range(lines), table(rng, lines, 2047), once[ensemble],
+                       setting["latency"], setting["phase"], jitter)
+    if case.first_line_after(0, enable) > first - 8:
+        raise SystemExit("refresh: the setup runs into the first frame mark")
+    case.at(case.rx_time(0, first) - 300)
+    case.control(GLOBAL, ROTATION, 1)
+
+    last = case.rx_time(0, first + SKIP + CAPTURE - 1)
+    case.marker(last, 1)
+    case.at(last + 8100)
+    case.read(0, STATE)
+    case.read(0, PEAK)
+    case.read(GLOBAL, ENGINE)
+    flip_line = first + frame
+    case.at(case.rx_time(0, flip_line + 60))
+    case.read(0, STATE)
+    for k in range(TAPS):
+        case.control(0, TAP_READ, k, gap=40)
+    case.at(case.cursor + 300)
+    case.read(0, PEAK)
+    case.end(case.rx_time(2, lines - 1) + 20)
+    case.refresh_target = (target, initial)
+
+
+def run_peak_tie(case):
+    rng = case.rng
+    bits, words, memory = pattern_memory(rng)
+    first = 40
+    lines = first + SKIP + CAPTURE + 260
+    delay, step = 16, 1
+    symbol = reference_symbol(bits, 260)
+    active = random_taps(rng, 300)
+    base = [symbol[(u - 1) % 512] + symbol[(u - 128) % 512] for u in range(CAPTURE)]
+    for attempt in range(20000):
+        dither = random.Random(attempt)
+        window = [(int(round(v.real)) + dither.randint(-1, 1), int(round(v.imag)) + dither.randint(-1, 1))
+                  for v in base]
+        peak, shadow, cir = refresh_chain(fold(window), memory, active, delay, step)
+        power = [c_r * c_r + c_i * c_i for c_r, c_i in cir]
+        if power[1] == power[128] == max(power) and sorted(power)[-3] < power[1]:
+            break
+    else:
+        raise SystemExit("peak_tie: no exact tie found")
+    if peak != 1:
+        raise SystemExit("peak_tie: the tie does not resolve to index 1")
+    case.notes.append("tie found at attempt %d, power %d" % (attempt, power[1]))
+    rx = table(rng, lines, 1500)
+    values = {first + SKIP + u: window[u] for u in range(CAPTURE)}
+    case.samples(0, range(lines), lambda line: values.get(line, rx(line)), lambda line: int(line == first))
+    case.samples(1, range(lines), table(rng, lines, 2047), lambda line: 0)
+    case.samples(2, range(lines), table(rng, lines, 2047), lambda line: 0)
+
+    start(case, words)
+    case.configure(0, delay, 0, step)
+    case.load_taps(0, active)
+    case.control(0, CTRL, 1)
+    case.at(case.rx_time(0, first) - 300)
+    case.control(GLOBAL, ROTATION, 1)
+    last = case.rx_time(0, first + SKIP + CAPTURE - 1)
+    case.marker(last, 1)
+    case.at(last + 8100)
+    case.read(0, PEAK)
+    case.read(0, STATE)
+    for k in range(TAPS):
+        case.control(0, TAP_READ, 0x100 | k, gap=40)
+    case.at(case.cursor + 300)
+    case.read(GLOBAL, ENGINE)
+    case.end(case.rx_time(2, lines - 1) + 20)
+
+
+def run_monitor(case):
+    rng = case.rng
+    lines = 3400
+    frames = {0: (700, 15), 1: (900, 16), 2: (600, 17)}
+    lengths = {0: 200, 1: 600, 2: 2000}
+    thresholds = {0: 500, 1: 1200, 2: 1500}
+    loud = {0: (1, 0, 1, 1, 0), 1: (0, 1, 1, 1), 2: (1, 1, 0, 1, 0, 1)}
+    taps = random_taps(rng, 40)
+    for ensemble in range(3):
+        length, start_line = frames[ensemble]
+
+        def level(line, ensemble=ensemble, length=length, start_line=start_line):
+            if line < start_line:
+                return 120
+            frame = (line - start_line) // length
+            pattern = loud[ensemble]
+            return 650 if pattern[frame % len(pattern)] else 120
+
+        values = [random_complex(rng, level(line)) for line in range(lines)]
+        word_type = marks(start_line, length)
+        case.samples(ensemble, range(lines), lambda line, values=values: values[line], word_type)
+        if ensemble == 0:
+            case.reference(0, range(lines), table(rng, lines, 2047), word_type, 2, 19)
+    start(case)
+    case.configure(0, 20, 15)
+    case.load_taps(0, taps)
+    for ensemble in range(3):
+        case.control(ensemble, MON_LENGTH, lengths[ensemble])
+        case.control(ensemble, MON_THRESHOLD, thresholds[ensemble])
+        case.control(ensemble, CTRL, 1)
+    actions = []
+    for ensemble in range(3):
+        length, start_line = frames[ensemble]
+        for frame in range(1, 6):
+            line = start_line + frame * length - 30
+            if line < lines - 10:
+                actions.append((case.rx_time(ensemble, line), ensemble, MON_POWER))
+    actions.append((case.rx_time(1, 16 + 2 * 900 + 700), 1, MON_THRESHOLD))
+    for cycle, ensemble, address in sorted(actions):
+        case.at(cycle)
+        if address == MON_THRESHOLD:
+            case.control(1, MON_THRESHOLD, 4000)
+        case.read(ensemble, address)
+    case.at(case.rx_time(0, lines - 8))
+    for ensemble in range(3):
+        case.read(ensemble, MON_POWER)
+    case.end(case.rx_time(2, lines - 1) + 20)
+
+
+def check_convergence(case, model):
+    target, initial = case.refresh_target
+    shadow = model.refresh_results[0]["shadow"]
+
+    def error(taps):
+        return math.sqrt(sum((a - b) ** 2 + (c - d) ** 2 for (a, c), (b, d) in zip(taps, target)))
+    before = error(initial)
+    after = error(shadow)
+    if not after < 0.8 * before:
+        raise SystemExit("refresh: tap error %.1f before and %.1f after the refresh" % (before, after))
+    case.notes.append("tap error %.1f to %.1f" % (before, after))
+
+
+def check_tie(model):
+    cir = model.refresh_results[0]["cir"]
+    power = sorted((c_r * c_r + c_i * c_i, n) for n, (c_r, c_i) in enumerate(cir))
+    if power[-1][0] != power[-2][0] or {power[-1][1], power[-2][1]} != {1, 128}:
+        raise SystemExit("peak_tie: the captured response has no tie at 1 and 128")
+    if model.refresh_results[0]["peak"] != 1:
+        raise SystemExit("peak_tie: the peak is not the lower index")
+
+
+BUILDERS = {"workload": run_workload, "refresh": run_refresh, "stalls": run_stalls,
+            "rounding": run_rounding, "startup": run_startup, "silent": run_silent,
+            "config": run_config, "reset": run_reset, "missed": run_missed,
+            "peak_tie": run_peak_tie, "monitor": run_monitor}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*", default=RUNS)
+    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--out", default=HERE)
+    arguments = parser.parse_args()
+    total = 0
+    for name in arguments.runs:
+        case = Case(name, arguments.lanes, arguments.seed)
+        BUILDERS[name](case)
+        model = case.build()
+        if name == "refresh":
+            check_convergence(case, model)
+        if name == "peak_tie":
+            check_tie(model)
+        figures = case.write(arguments.out)
+        total += figures["cycles"]
+        print("%-9s %8d cycles %6d samples (%d loose) %4d status (%d loose) %3d alarm lines %s"
+              % (name, figures["cycles"], figures["samples"], figures["loose"], figures["status"],
+                 figures["loose_status"], figures["alarms"], " ".join(case.notes)))
+    print("total %d cycles" % total)
+
+
+if __name__ == "__main__":
+    main()
