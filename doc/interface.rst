@@ -187,7 +187,8 @@ Tags 0 to 2. Registers marked "disabled only" accept writes only while ``CTRL.en
      - write, disabled only
      - 15:0
      -
-     - ``h_i``; writes ``{h_i, h_q}`` to the ensemble's shadow bank at tap ``TAP_ADDR`` in the next cycle
+     - ``h_i``; writes ``{h_i, h_q}`` to the ensemble's shadow bank at tap ``TAP_ADDR`` at the second edge
+       after the capture of this word
    * - 0x09
      - ``SWAP``
      - write, disabled only
@@ -200,7 +201,8 @@ Tags 0 to 2. Registers marked "disabled only" accept writes only while ``CTRL.en
      - 8, 5:0
      -
      - reads tap k (bits 5:0) of the active bank (bit 8 = 0) or the shadow bank (bit 8 = 1); answered by
-       the status words 0x90 and 0x91
+       the status words 0x90 and 0x91 once the bank has a free cycle. A request that arrives while an
+       earlier one still waits replaces it
    * - 0x10
      - ``STATE``
      - read

@@ -227,9 +227,9 @@ ensemble had when the group started.
 
 Each bank serves one access a cycle, with this priority:
 
-1. a configuration tap word, which is written to the shadow bank of its ensemble in the cycle after its
-   second half arrives; the FIR engine stalls for that cycle through the advance enable, and the write
-   leaves the macro's read data unchanged, so the held tap word survives;
+1. a configuration tap word, which is written to the shadow bank of its ensemble at the second edge
+   after its second half is captured; the FIR engine stalls at that edge through the advance enable,
+   and the write leaves the macro's read data unchanged, so the held tap word survives;
 2. the FIR engine, which holds a bank from the first to the last tap read of each group on it, stalls
    included;
 3. a tap read request from the configuration registers;
