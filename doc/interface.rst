@@ -201,7 +201,8 @@ Tags 0 to 2. Registers marked "disabled only" accept writes only while ``CTRL.en
      - 8, 5:0
      -
      - reads tap k (bits 5:0) of the active bank (bit 8 = 0) or the shadow bank (bit 8 = 1); answered by
-       the status words 0x90 and 0x91 once the bank has a free cycle. A request that arrives while an
+       the status words 0x90 and 0x91 once the bank has a free cycle, within 250 cycles. The host waits
+       for that answer before it sends the next request, because a request that arrives while an
        earlier one still waits replaces it
    * - 0x10
      - ``STATE``

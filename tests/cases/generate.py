@@ -89,7 +89,8 @@ class Case:
         if tag == GLOBAL and address == READ:
             self.at(self.tap_until + 4)
         elif address == TAP_READ and tag != GLOBAL:
-            self.at(self.read_until + 4)
+            # The host waits for the answer to a tap read before it sends the next one.
+            self.at(max(self.read_until, self.tap_until) + 4)
         elif address in (CTRL, ROTATION):
             self.at(max(self.read_until, self.tap_until) + 4)
             gap = max(gap, 10)
