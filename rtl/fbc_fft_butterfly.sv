@@ -111,8 +111,8 @@ module fbc_fft_butterfly (
     assign difference_im = a_im - c_im;
 
     // OPERAND REGISTERS
-    // A -j twiddle swaps the roles of the twiddle parts here and moves the minus sign
-    // from the real to the imaginary sum, so no operand is ever negated.
+    // Twiddles of index 128 and up and the conjugate of the inverse are formed by swapping the
+    // twiddle parts and choosing which product is subtracted. No operand is negated.
     logic signed [16:0] u_re;
     logic signed [16:0] u_im;
     logic signed [15:0] w_one;
@@ -189,6 +189,8 @@ module fbc_fft_butterfly (
     logic signed [35:0] m2_re;
     logic signed [35:0] m2_im;
     logic [31:0]        carry_2;
+    logic signed [16:0] base_high_re;
+    logic signed [16:0] base_high_im;
 
     assign correction_re = m1_negate_imag ? 36'sd0 : 36'sd257;
     assign correction_im = m1_negate_imag ? 36'sd257 : 36'sd0;
@@ -199,9 +201,12 @@ module fbc_fft_butterfly (
         m2_im <= (36'(m1_d_high) <<< 8) + 36'(m1_d_low) + (36'(m1_c_high) <<< 8) + 36'(m1_c_low)
                  + correction_im;
         carry_2 <= carry_1;
+        base_high_re <= inverse ? 17'($signed(carry_1[31:16])) + 17'sd1 : 17'sd1;
+        base_high_im <= inverse ? 17'($signed(carry_1[15:0])) + 17'sd1 : 17'sd1;
     end
 
     // ROUND AND SATURATE
+    // The base is a 2^14 + 2^14, formed one stage early as (a + 1) 2^14 to keep the increment off this path.
     logic signed [36:0] base_re;
     logic signed [36:0] base_im;
     logic signed [36:0] plus_re;
@@ -225,8 +230,8 @@ module fbc_fft_butterfly (
         end
     endfunction
 
-    assign base_re = (inverse ? {{7{carry_2[31]}}, carry_2[31:16], 14'd0} : 37'sd0) + 37'sd16384;
-    assign base_im = (inverse ? {{7{carry_2[15]}}, carry_2[15:0], 14'd0} : 37'sd0) + 37'sd16384;
+    assign base_re = {{6{base_high_re[16]}}, base_high_re, 14'd0};
+    assign base_im = {{6{base_high_im[16]}}, base_high_im, 14'd0};
     assign plus_re = base_re + 37'(m2_re);
     assign plus_im = base_im + 37'(m2_im);
     assign minus_re = base_re - 37'(m2_re);

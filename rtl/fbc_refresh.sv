@@ -269,7 +269,7 @@ module fbc_refresh (
         .gclk        (gclk)
     );
 
-    // TRANSFORM HELPERS
+    // TRANSFORM FUNCTIONS
     function automatic logic [8:0] first_point(input logic [6:0] frame, input logic [2:0] zero_bit);
         case (zero_bit)
             3'd0: first_point = {frame, 2'b00};
@@ -802,7 +802,6 @@ module fbc_refresh (
         end
     endfunction
 
-    assign step_shift = cfg_step[tag * 4 +: 4];
     assign window_capture = window_bank[2] ? capture_b : capture_a;
     assign update_enter = transform && peak_pass && (step == step_last);
 
@@ -847,6 +846,7 @@ module fbc_refresh (
     always_ff @(posedge gclk) begin
         if (update_enter) begin
             window_base <= best_index + 9'(cfg_delay[tag * 7 +: 7]);
+            step_shift <= cfg_step[tag * 4 +: 4];
         end
         window_bank <= {window_bank[1:0], ^window_point};
         if (window_pipe[2]) begin

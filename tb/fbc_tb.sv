@@ -145,7 +145,7 @@ module fbc_tb;
   logic [15:0] counter_word [4] = '{default: 16'd0};
   bit [3:0] counter_seen = 4'd0;
 
-  // HELPERS
+  // CHECK TASKS
   function automatic int word_cycle(logic [63:0] word);
     return int'(word[63:32]);
   endfunction
