@@ -274,6 +274,12 @@ in rotation, when:
    * - 4
      - rotation is switched off while armed, capturing or computing
 
+When several reasons arise in one cycle, the lowest number is reported. A refresh whose last tap is
+written in that cycle is not missed. The limit counts from the arming edge, so a ``REFRESH_LIMIT`` of 0
+misses at once. Each captured sample takes up to four cycles of the folding adder, which works through a
+queue of four samples, so the samples of the armed ensemble must arrive at least five cycles apart. At
+2.048 Msps they arrive 58.6 cycles apart.
+
 Transforms
 ~~~~~~~~~~
 
