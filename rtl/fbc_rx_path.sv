@@ -146,32 +146,21 @@ module fbc_rx_path #(
   assign est_rd_group = group[port_tag];
   assign est_rd_pos   = pos[port_tag];
 
-  // SUBTRACT AND SATURATE
+  // ESTIMATE STAGE
+  // The lookup takes most of stage P, so the sample and its estimate are
+  // registered as they are and the subtraction runs ahead of the output register.
   logic        use_estimate;
-  logic [13:0] diff_i;
-  logic [13:0] diff_q;
-  logic [11:0] sat_i;
-  logic [11:0] sat_q;
-
-  assign use_estimate = port_cancel && est_rd_hit;
-  assign diff_i = {{2{port_i[11]}}, port_i} - (use_estimate ? {est_rd_i[12], est_rd_i} : 14'd0);
-  assign diff_q = {{2{port_q[11]}}, port_q} - (use_estimate ? {est_rd_q[12], est_rd_q} : 14'd0);
-
-  always_comb begin
-    if (diff_i[13:11] == 3'b000 || diff_i[13:11] == 3'b111) sat_i = diff_i[11:0];
-    else sat_i = diff_i[13] ? 12'h800 : 12'h7ff;
-    if (diff_q[13:11] == 3'b000 || diff_q[13:11] == 3'b111) sat_q = diff_q[11:0];
-    else sat_q = diff_q[13] ? 12'h800 : 12'h7ff;
-  end
-
-  // SUBTRACT STAGE
   logic        sub_valid;
   logic [1:0]  sub_tag;
   logic        sub_mark;
   logic        sub_enabled;
-  logic [11:0] sub_i;
-  logic [11:0] sub_q;
+  logic [11:0] sub_rx_i;
+  logic [11:0] sub_rx_q;
+  logic [12:0] sub_est_i;
+  logic [12:0] sub_est_q;
   logic [23:0] sub_index;
+
+  assign use_estimate = port_cancel && est_rd_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,9 +181,27 @@ module fbc_rx_path #(
   end
 
   always_ff @(posedge clk) begin
-    sub_i     <= sat_i;
-    sub_q     <= sat_q;
+    sub_rx_i  <= port_i;
+    sub_rx_q  <= port_q;
+    sub_est_i <= use_estimate ? est_rd_i : 13'd0;
+    sub_est_q <= use_estimate ? est_rd_q : 13'd0;
     sub_index <= count[port_tag];
+  end
+
+  // SUBTRACT AND SATURATE
+  logic [13:0] diff_i;
+  logic [13:0] diff_q;
+  logic [11:0] sat_i;
+  logic [11:0] sat_q;
+
+  assign diff_i = {{2{sub_rx_i[11]}}, sub_rx_i} - {sub_est_i[12], sub_est_i};
+  assign diff_q = {{2{sub_rx_q[11]}}, sub_rx_q} - {sub_est_q[12], sub_est_q};
+
+  always_comb begin
+    if (diff_i[13:11] == 3'b000 || diff_i[13:11] == 3'b111) sat_i = diff_i[11:0];
+    else sat_i = diff_i[13] ? 12'h800 : 12'h7ff;
+    if (diff_q[13:11] == 3'b000 || diff_q[13:11] == 3'b111) sat_q = diff_q[11:0];
+    else sat_q = diff_q[13] ? 12'h800 : 12'h7ff;
   end
 
   // OUTPUT REGISTER
@@ -216,8 +223,8 @@ module fbc_rx_path #(
       out_sample <= 1'b1;
       out_tag    <= sub_tag;
       out_type   <= {1'b0, sub_mark};
-      out_i      <= sub_i;
-      out_q      <= sub_q;
+      out_i      <= sat_i;
+      out_q      <= sat_q;
       os_enabled <= sub_enabled;
     end else if (st_valid) begin
       out_valid  <= 1'b1;
