@@ -20,13 +20,27 @@
     "rtl/fbc.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.333, "target_ns": 8.333}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "fbc_tb",
-    "files": ["tb/fbc_tb.sv"],
+    "files": [
+      "tb/fbc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -39,14 +53,29 @@
       "+test=reset",
       "+test=missed",
       "+test=peak_tie",
-      "+test=monitor"
+      "+test=monitor",
+      "+test=presence"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fbc_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/fbc.sdc"]},
-  "goal": {"figure": "bench_cycles_per_output", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/fbc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_output",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

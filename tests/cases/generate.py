@@ -19,7 +19,7 @@ OFFSET = PERIOD / 3
 ORIGIN = 6
 SEED = 20240611
 RUNS = ["workload", "refresh", "stalls", "rounding", "startup", "silent", "config", "reset",
-        "missed", "peak_tie", "monitor"]
+        "missed", "peak_tie", "monitor", "presence"]
 
 # REGISTER ADDRESSES
 CTRL, DELAY, EXPONENT, STEP, MON_LENGTH, MON_THRESHOLD = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
@@ -209,8 +209,9 @@ def marks(first, length):
     return lambda line: int(line >= first and (line - first) % length == 0)
 
 
-def newest_jitter(case, ensemble, first_line, delay, spread):
-    """Delays the reference word that is the newest sample of each group by 2 to spread + 1 cycles."""
+def newest_jitter(case, ensemble, first_line, delay, spread, least=2):
+    """Delays the reference word that is the newest sample of each group by least to
+    least + spread - 1 cycles."""
     lanes = case.lanes
 
     def jitter(line):
@@ -218,7 +219,7 @@ def newest_jitter(case, ensemble, first_line, delay, spread):
         if index < 0 or (index - (lanes - 1 - delay)) % lanes:
             return 0
         group = (index + delay) // lanes
-        return 2 + group % spread
+        return least + group % spread
     return jitter
 
 
@@ -335,6 +336,75 @@ def run_stalls(case):
         jitter = newest_jitter(case, ensemble, base, setting["delay"], 7)
         case.reference(ensemble, range(lines), table(rng, lines, 2047), word_types[ensemble],
                        setting["latency"], setting["phase"], jitter)
+
+
+def run_presence(case):
+    lines = 700
+    rng = case.rng
+    lanes = case.lanes
+    settings = {
+        0: {"delay": 8, "latency": 1, "phase": 50, "exponent": 15, "taps": random_taps(rng, 4096)},
+        1: {"delay": 40, "latency": 0, "phase": 6, "exponent": 15, "taps": random_taps(rng, 4096)},
+    }
+    first = {0: 130, 1: 20}
+    word_types = {ensemble: marks(first[ensemble], 5712) for ensemble in settings}
+    for ensemble in settings:
+        case.samples(ensemble, range(lines), table(rng, lines, 2047), word_types[ensemble])
+    case.samples(2, range(lines), table(rng, lines, 2047), lambda line: 0)
+    start(case)
+    for ensemble, setting in settings.items():
+        case.configure(ensemble, setting["delay"], setting["exponent"])
+        case.load_taps(ensemble, setting["taps"])
+
+    # Ensemble 1 is enabled first, so its reference indices run ahead of those of ensemble 0.
+    # Its groups begin on the same lines, so each waits behind a group of ensemble 0.
+    enables = {1: case.control(1, CTRL, 1)}
+    line = first[0] - 15
+    while (line - case.first_line_after(1, enables[1])) % lanes:
+        line += 1
+    case.at(case.rx_time(0, line - 1) + 4)
+    enables[0] = case.control(0, CTRL, 1)
+    if case.first_line_after(0, enables[0]) != line:
+        raise SystemExit("presence: ensemble 0 is not enabled ahead of line %d" % line)
+    case.at(case.rx_time(0, first[0] + 60))
+    case.control(GLOBAL, CLEAR, 0)
+    case.at(case.rx_time(0, lines - 10))
+    for ensemble in settings:
+        case.read(ensemble, UNDERRUNS)
+    case.read(0, STATE)
+    case.end(case.rx_time(2, lines - 1) + 20)
+
+    # With D - T = 7, a phase of 50 cycles and 20 to 36 more on the newest sample, every
+    # group of ensemble 0 stalls on its newest sample.
+    setting = settings[0]
+    base = case.first_line_after(0, enables[0])
+    jitter = newest_jitter(case, 0, base, setting["delay"], 17, 20)
+    case.reference(0, range(lines), table(rng, lines, 2047), word_types[0], setting["latency"],
+                   setting["phase"], jitter)
+    newest = [case.rx_time(0, line) + round(setting["latency"] * PERIOD) + setting["phase"] + jitter(line)
+              for line in range(first[0] + 8, lines)
+              if (line - base - (lanes - 1 - setting["delay"])) % lanes == 0]
+
+    # Ensemble 1 sends the four reference samples that end each of its groups as a burst in
+    # the four cycles before the late word of ensemble 0, so they are written while it waits.
+    ref = table(rng, lines, 2047)
+    phase = settings[1]["phase"]
+    base = case.first_line_after(1, enables[1])
+    line = base + lanes - settings[1]["delay"] % lanes
+    while case.rx_time(1, line + lanes - 1) + phase < newest[0] - lanes * PERIOD:
+        line += lanes
+    sent = {}
+    for cycle in newest:
+        if line + lanes > lines:
+            break
+        for slot in range(lanes):
+            sent[line + slot] = cycle - lanes + slot
+        line += lanes
+    for number in range(line):
+        cycle = sent.get(number, case.rx_time(1, number) + phase)
+        if cycle in case.ref:
+            raise SystemExit("presence: reference words of ensembles 0 and 1 meet at %d" % cycle)
+        case.ref[cycle] = (1, word_types[1](number)) + tuple(sat(part, 12) for part in ref(number))
 
 
 def run_rounding(case):
@@ -572,12 +642,21 @@ def run_config(case):
     case.read(GLOBAL, REJECTED)
     case.read(GLOBAL, MEM_ADDR)
 
+    # older taps of ensemble 1 in both banks, bank 0 active
+    case.load_taps(1, random_taps(rng, 32767))
+    case.load_taps(1, random_taps(rng, 32767))
+
     # tap load of ensemble 1 at one control word per receive slot
     case.at(case.rx_time(0, 300))
     case.load_taps(1, settings[1]["taps"], swap=False, gap=19)
     case.at(case.cursor + 300)
     for k in range(TAPS):
         case.control(1, TAP_READ, 0x100 | k, gap=40)
+    case.at(case.cursor + 300)
+
+    # the active bank keeps the older taps
+    for k in range(0, TAPS, 5):
+        case.control(1, TAP_READ, k, gap=300)
     case.at(case.cursor + 300)
     for k in range(0, TAPS, 7):
         case.control(0, TAP_READ, k, gap=300)
@@ -829,6 +908,10 @@ def run_peak_tie(case):
     case.configure(0, delay, 0, step)
     case.load_taps(0, active)
     case.control(0, CTRL, 1)
+
+    # Three reads ahead of it put the refresh-done word in entry 3 of the status queue.
+    for address in (DELAY, STEP, STATE):
+        case.read(0, address)
     case.at(case.rx_time(0, first) - 300)
     case.control(GLOBAL, ROTATION, 1)
     last = case.rx_time(0, first + SKIP + CAPTURE - 1)
@@ -845,7 +928,7 @@ def run_peak_tie(case):
 
 def run_monitor(case):
     rng = case.rng
-    lines = 3400
+    lines = 4000
     frames = {0: (700, 15), 1: (900, 16), 2: (600, 17)}
     lengths = {0: 200, 1: 600, 2: 2000}
     thresholds = {0: 500, 1: 1200, 2: 1500}
@@ -869,10 +952,11 @@ def run_monitor(case):
     start(case)
     case.configure(0, 20, 15)
     case.load_taps(0, taps)
+    enables = {}
     for ensemble in range(3):
         case.control(ensemble, MON_LENGTH, lengths[ensemble])
         case.control(ensemble, MON_THRESHOLD, thresholds[ensemble])
-        case.control(ensemble, CTRL, 1)
+        enables[ensemble] = case.control(ensemble, CTRL, 1)
     actions = []
     for ensemble in range(3):
         length, start_line = frames[ensemble]
@@ -881,10 +965,22 @@ def run_monitor(case):
             if line < lines - 10:
                 actions.append((case.rx_time(ensemble, line), ensemble, MON_POWER))
     actions.append((case.rx_time(1, 16 + 2 * 900 + 700), 1, MON_THRESHOLD))
+
+    # One-sample windows on ensemble 0 from its last mark. The length is written right after
+    # the last sample of a group, when every estimate of the ensemble is settled.
+    base = case.first_line_after(0, enables[0])
+    line = 15 + 4 * 700 + 300
+    while (line - base) % case.lanes != case.lanes - 1:
+        line += 1
+    actions.append((case.rx_time(0, line) + 1, 0, MON_LENGTH))
+    actions.append((case.rx_time(0, 15 + 5 * 700 + 20), 0, MON_POWER))
     for cycle, ensemble, address in sorted(actions):
         case.at(cycle)
         if address == MON_THRESHOLD:
             case.control(1, MON_THRESHOLD, 4000)
+        if address == MON_LENGTH:
+            case.control(0, MON_LENGTH, 1)
+            case.control(0, MON_THRESHOLD, 0)
         case.read(ensemble, address)
     case.at(case.rx_time(0, lines - 8))
     for ensemble in range(3):
@@ -917,7 +1013,7 @@ def check_tie(model):
 BUILDERS = {"workload": run_workload, "refresh": run_refresh, "stalls": run_stalls,
             "rounding": run_rounding, "startup": run_startup, "silent": run_silent,
             "config": run_config, "reset": run_reset, "missed": run_missed,
-            "peak_tie": run_peak_tie, "monitor": run_monitor}
+            "peak_tie": run_peak_tie, "monitor": run_monitor, "presence": run_presence}
 
 
 def main():

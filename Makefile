@@ -1,0 +1,52 @@
+NUM_CORES ?= 4
+export NUM_CORES
+
+SIGNOFF = signoff run signoff/fbc.toml
+RESULTS = build/flow/results/ihp-sg13g2/fbc/base
+PYTHON ?= python3
+
+.PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish \
+        early check-floorplan signoff views clean
+
+all: finish views
+
+# MODEL AND CASES
+model:
+	$(PYTHON) model/test_fbc_model.py
+
+cases:
+	$(PYTHON) tests/cases/generate.py
+
+# FUNCTION
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+# FLOW STAGES
+synth floorplan place cts route finish:
+	scripts/flow_stage.sh $@
+
+# PLACED DATABASE CHECKS
+early: place
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb
+
+check-floorplan: place
+	openroad -exit -no_splash -python scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
+
+# CONTINUOUS INTEGRATION
+test ci: model bench mutants early check-floorplan
+
+# SIGN-OFF AND HAND-OFF
+signoff: finish
+	$(SIGNOFF)
+
+views: finish
+	scripts/write_views.sh
+
+clean:
+	rm -rf build/flow build/signoff

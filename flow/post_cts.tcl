@@ -1,0 +1,10 @@
+# Port budgets count from the mean arrival of the built tree, so the constraints are read again
+# before any repair. SDC_FILE is gone by this stage, hence FBC_SDC.
+set ::clock_tree_built 1
+source $::env(FBC_SDC)
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,463 @@
+import argparse
+import os
+import subprocess
+import sys
+
+import odb
+
+RESULTS = "build/flow/results/ihp-sg13g2/fbc/base"
+
+UTILIZATION_PCT = 53.0
+UTILIZATION_TOLERANCE_PCT = 3.0
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.1
+FLUSH_UM = 0.5
+CLOCK_CORNER_UM = 50.0
+FREE_CORNER_UM = 150.0
+HOLD_BAND_UM = 25.0
+HOLD_BAND_MAX_DENSITY = 0.65
+HOLD_CELL = "sg13g2_dlygate4sd3_1"
+HOLD_CELLS_PER_INPUT = 2
+CHAINS = 8
+
+NORTH_ROW = ["u_history", "u_spectrum_b", "u_pattern"]
+SOUTH_ROW = ["u_tap_a", "u_tap_b", "u_spectrum_a"]
+MACRO_MASTERS = {
+    "u_history": "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "u_spectrum_b": "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "u_pattern": "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "u_tap_a": "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "u_tap_b": "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "u_spectrum_a": "RM_IHPSG13_1P_256x32_c2_bm_bist",
+}
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SETTINGS = ["CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+            "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "PLACE_DENSITY"]
+
+misses = []
+
+
+def miss(text):
+    misses.append(text)
+    print("MISS " + text)
+
+
+def passed(text):
+    print("ok   " + text)
+
+
+def check(condition, text):
+    if condition:
+        passed(text)
+    else:
+        miss(text)
+    return condition
+
+
+def stop(text, code=2):
+    print("check_floorplan: " + text)
+    sys.stdout.flush()
+    os._exit(code)
+
+
+def read_settings(config):
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        stop("FLOW_HOME is not set, so the flow settings cannot be read")
+    command = ["make", "-s", "-f", os.path.join(flow_home, "Makefile"), "DESIGN_CONFIG=" + config]
+    command += ["print-" + name for name in SETTINGS]
+    result = subprocess.run(command, capture_output=True, text=True)
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition(": ")
+        if name in SETTINGS:
+            settings[name] = value.strip()
+    absent = [name for name in SETTINGS if not settings.get(name)]
+    if result.returncode != 0 or absent:
+        stop("could not read %s from %s\n%s" % (" ".join(absent), config, result.stderr))
+    return settings
+
+
+def load(path):
+    if not os.path.exists(path):
+        stop("%s does not exist" % path)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    return db, block
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_um(block, box):
+    return [um(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+
+
+def inst_area(block, inst):
+    master = inst.getMaster()
+    return um(block, master.getWidth()) * um(block, master.getHeight())
+
+
+def find_macros(block):
+    found = {}
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        for wrapper in MACRO_MASTERS:
+            if inst.getName().startswith(wrapper + ".") or inst.getName().startswith(wrapper + "/"):
+                found.setdefault(wrapper, []).append(inst)
+    return found
+
+
+def overlap(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+# UTILIZATION AND OUTLINE
+def check_outline(settings, floorplan):
+    check(abs(float(settings["CORE_UTILIZATION"]) - UTILIZATION_PCT) < 1e-6,
+          "CORE_UTILIZATION is %s, target %.0f" % (settings["CORE_UTILIZATION"], UTILIZATION_PCT))
+    _, block = load(floorplan)
+    core = box_um(block, block.getCoreArea())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = sum(inst_area(block, inst) for inst in block.getInsts())
+    utilization = 100.0 * used / core_area
+    check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+          "starting utilization %.1f%% (cells and macros over the core), target %.0f +/- %.0f%%"
+          % (utilization, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT))
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
+          "core %.0f x %.0f um, %.2f:1, target %.1f:1 +/- %.1f"
+          % (core[2] - core[0], core[3] - core[1], aspect, ASPECT, ASPECT_TOLERANCE))
+
+
+# MACROS
+def pin_side(block, inst):
+    box = box_um(block, inst.getBBox())
+    ys = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        pin_box = iterm.getBBox()
+        ys.append(um(block, (pin_box.yMin() + pin_box.yMax()) / 2))
+    if not ys:
+        return "none"
+    if all(y - box[1] < 1.0 for y in ys):
+        return "bottom"
+    if all(box[3] - y < 1.0 for y in ys):
+        return "top"
+    return "mixed"
+
+
+def check_macros(block):
+    core = box_um(block, block.getCoreArea())
+    found = find_macros(block)
+    macros = {}
+    for wrapper, master in MACRO_MASTERS.items():
+        insts = found.get(wrapper, [])
+        if not check(len(insts) == 1 and insts[0].getMaster().getName() == master,
+                     "%s holds one %s" % (wrapper, master)):
+            return None
+        macros[wrapper] = insts[0]
+    boxes = {name: box_um(block, inst.getBBox()) for name, inst in macros.items()}
+
+    for name, inst in macros.items():
+        check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
+              "%s is fixed (%s)" % (name, inst.getPlacementStatus()))
+    for row, orientation, side, edge in ((NORTH_ROW, "R0", "bottom", 3), (SOUTH_ROW, "MX", "top", 1)):
+        for name in row:
+            check(macros[name].getOrient() == orientation,
+                  "%s is %s, target %s" % (name, macros[name].getOrient(), orientation))
+            check(pin_side(block, macros[name]) == side,
+                  "%s has its pins on the %s edge, toward the central band" % (name, side))
+            check(abs(boxes[name][edge] - core[edge]) <= FLUSH_UM,
+                  "%s is flush with the core's %s edge" % (name, "north" if edge == 3 else "south"))
+        lefts = [boxes[name][0] for name in row]
+        check(lefts == sorted(lefts), "order from the west: " + ", ".join(row))
+        check(abs(boxes[row[0]][0] - core[0]) <= FLUSH_UM, "%s is flush with the west edge" % row[0])
+    check(core[2] - boxes["u_pattern"][2] <= FLUSH_UM, "u_pattern is flush with the east edge")
+    check(boxes["u_history"][2] < boxes["u_spectrum_b"][0],
+          "the north row has a gap between u_history and u_spectrum_b")
+    corner = core[2] - max(boxes[name][2] for name in SOUTH_ROW)
+    check(corner >= FREE_CORNER_UM,
+          "the south-east corner is free for %.0f um (at least %.0f)" % (corner, FREE_CORNER_UM))
+    return macros
+
+
+# KEEP-OUTS AND HOLD BANDS
+def check_keep_outs(settings, db, block, macros):
+    halo_x = float(settings["MACRO_ROWS_HALO_X"])
+    halo_y = float(settings["MACRO_ROWS_HALO_Y"])
+    check(halo_x > 0 and halo_y > 0, "macro keep-out %.1f x %.1f um" % (halo_x, halo_y))
+    rows = [box_um(block, row.getBBox()) for row in block.getRows()]
+    hold_master = None
+    for lib in db.getLibs():
+        hold_master = hold_master or lib.findMaster(HOLD_CELL)
+    if not check(hold_master is not None, "%s is in the libraries" % HOLD_CELL):
+        return
+    hold_area = um(block, hold_master.getWidth()) * um(block, hold_master.getHeight())
+    cells = [box_um(block, inst.getBBox()) for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.isPlaced()]
+
+    free_total = 0.0
+    driven_inputs = 0
+    for name, inst in macros.items():
+        box = box_um(block, inst.getBBox())
+        ring = [box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y]
+        check(not any(overlap(row, ring) > 0 for row in rows),
+              "%s has no rows within its %.1f um keep-out" % (name, halo_x))
+        if name in NORTH_ROW:
+            band = [ring[0], ring[1] - HOLD_BAND_UM, ring[2], ring[1]]
+        else:
+            band = [ring[0], ring[3], ring[2], ring[3] + HOLD_BAND_UM]
+        sites = sum(overlap(row, band) for row in rows)
+        used = sum(overlap(cell, band) for cell in cells)
+        density = used / sites if sites else 1.0
+        check(density <= HOLD_BAND_MAX_DENSITY,
+              "%s hold band %.0f%% full (at most %.0f%%)" % (name, 100 * density, 100 * HOLD_BAND_MAX_DENSITY))
+        free_total += sites - used
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or not iterm.isInputSignal() or iterm.getSigType() == "CLOCK":
+                continue
+            if iterm.getMTerm().getName().endswith("_CLK"):
+                continue
+            drivers = [driver for driver in net.getITerms() if driver.isOutputSignal()]
+            if drivers and drivers[0].getInst().getMaster().getName().startswith("sg13g2_tie"):
+                continue
+            driven_inputs += 1
+    needed = driven_inputs * HOLD_CELLS_PER_INPUT * hold_area
+    check(free_total >= needed,
+          "hold bands keep %.0f um2 free for %d driven SRAM inputs, %d %s each (%.0f um2)"
+          % (free_total, driven_inputs, HOLD_CELLS_PER_INPUT, HOLD_CELL, needed))
+
+
+# PINS
+def pin_boxes(block, bterm):
+    return [(pin_box.getTechLayer().getName(), box_um(block, pin_box))
+            for bpin in bterm.getBPins() for pin_box in bpin.getBoxes()]
+
+
+def edge_of(die, box):
+    if abs(box[0] - die[0]) < 0.01:
+        return "west"
+    if abs(box[2] - die[2]) < 0.01:
+        return "east"
+    if abs(box[1] - die[1]) < 0.01:
+        return "south"
+    if abs(box[3] - die[3]) < 0.01:
+        return "north"
+    return "inside"
+
+
+def check_pins(block, macros):
+    die = box_um(block, block.getDieArea())
+    history = box_um(block, macros["u_history"].getBBox())
+    spectrum_b = box_um(block, macros["u_spectrum_b"].getBBox())
+    south_top = max(box_um(block, macros[name].getBBox())[3] for name in SOUTH_ROW)
+    north_bottom = min(box_um(block, macros[name].getBBox())[1] for name in NORTH_ROW)
+    south_end = die[1] + (die[3] - die[1]) / 4
+
+    def side(name):
+        if name == "clk":
+            return "clock"
+        for prefix, group in (("rx_", "west"), ("out_", "west"), ("ref_", "north"), ("alarm", "north")):
+            if name.startswith(prefix):
+                return group
+        return "east"
+
+    wrong = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        boxes = pin_boxes(block, bterm)
+        if not boxes or bterm.getFirstPinPlacementStatus() == "NONE":
+            wrong.setdefault("unplaced", []).append(name)
+            continue
+        layer, box = boxes[0]
+        if layer not in SIGNAL_LAYERS:
+            wrong.setdefault("on " + layer, []).append(name)
+        edge = edge_of(die, box)
+        group = side(name)
+        y = (box[1] + box[3]) / 2
+        x = (box[0] + box[2]) / 2
+        if group == "west":
+            good = edge == "west" and south_top < y < north_bottom
+        elif group == "north":
+            good = edge == "north" and history[2] < x < spectrum_b[0]
+        elif group == "east":
+            good = edge == "east" and y <= south_end
+        else:
+            good = edge == "south" and die[2] - x <= CLOCK_CORNER_UM
+        if not good:
+            wrong.setdefault(group, []).append(name)
+    check("unplaced" not in wrong, "every port is placed " + " ".join(wrong.get("unplaced", [])[:8]))
+    check("west" not in wrong, "rx_* and out_* on the west edge between the macro rows "
+          + " ".join(wrong.get("west", [])[:8]))
+    check("north" not in wrong, "ref_* and alarm on the north edge between u_history and u_spectrum_b "
+          + " ".join(wrong.get("north", [])[:8]))
+    check("east" not in wrong, "reset and test ports on the south quarter of the east edge "
+          + " ".join(wrong.get("east", [])[:8]))
+    check("clock" not in wrong, "clk on the south edge within %.0f um of the east corner" % CLOCK_CORNER_UM)
+    layers = [key for key in wrong if key.startswith("on ")]
+    check(not layers, "signal pins on Metal1 to Metal5 " + " ".join(layers))
+
+
+# ROUTING LAYERS
+def check_layers(settings, block):
+    check(settings["MAX_ROUTING_LAYER"] == "Metal5",
+          "MAX_ROUTING_LAYER is %s, target Metal5" % settings["MAX_ROUTING_LAYER"])
+    check(settings["MIN_ROUTING_LAYER"] in SIGNAL_LAYERS,
+          "MIN_ROUTING_LAYER is %s, within Metal1 to Metal5" % settings["MIN_ROUTING_LAYER"])
+    supply_layers = set()
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for wire_box in swire.getWires():
+                if wire_box.isVia():
+                    continue
+                supply_layers.add(wire_box.getTechLayer().getName())
+    check("TopMetal2" not in supply_layers, "no grid shape on TopMetal2")
+    check({"Metal1", "Metal5", "TopMetal1"} <= supply_layers,
+          "grid on Metal1, Metal5 and TopMetal1 (%s)" % ", ".join(sorted(supply_layers)))
+    for name in ("VDD", "VSS"):
+        bterm = block.findBTerm(name)
+        layers = {layer for layer, _ in pin_boxes(block, bterm)} if bterm else set()
+        check(layers == {"TopMetal1"}, "%s block pins on TopMetal1 (%s)" % (name, ", ".join(sorted(layers))))
+    high = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in SIGNAL_LAYERS:
+                high.add(net.getName())
+                break
+    check(not high, "signal wires on Metal1 to Metal5 only " + " ".join(sorted(high)[:8]))
+
+
+# SCAN
+def is_repeater(inst):
+    name = inst.getMaster().getName()
+    return name.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate"))
+
+
+def is_inverter(inst):
+    return inst.getMaster().getName().startswith("sg13g2_inv_")
+
+
+def repeater_output(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getNet()
+    return None
+
+
+def reached(net, inverted=False, seen=None):
+    seen = seen if seen is not None else set()
+    found = []
+    if net is None or net.getId() in seen:
+        return found
+    seen.add(net.getId())
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT":
+            found.append((bterm, inverted))
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if is_repeater(inst):
+            found += reached(repeater_output(inst), inverted != is_inverter(inst), seen)
+        elif iterm.getMTerm().getName() in ("SCD", "SCE"):
+            found.append((iterm, inverted))
+    return found
+
+
+def is_shift_stage(end):
+    if isinstance(end, odb.dbBTerm):
+        return end.getName().startswith("scan_out")
+    return end.getMTerm().getName() == "SCD"
+
+
+def check_scan(block):
+    ports = ["scan_en", "test_mode"] + ["scan_in[%d]" % c for c in range(CHAINS)] \
+        + ["scan_out[%d]" % c for c in range(CHAINS)]
+    absent = [name for name in ports if block.findBTerm(name) is None]
+    if not check(not absent, "scan ports present " + " ".join(absent)):
+        return
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
+    plain = [inst.getName() for inst in block.getInsts()
+             if inst.getMaster().getName().startswith(("sg13g2_df", "sg13g2_dl"))]
+    check(flops and not plain, "%d scan flip-flops, %d plain flip-flops or latches %s"
+          % (len(flops), len(plain), " ".join(plain[:5])))
+
+    enabled = {iterm.getInst().getName() for iterm, inverted in reached(block.findBTerm("scan_en").getNet())
+               if iterm.getMTerm().getName() == "SCE" and not inverted}
+    lost = [inst.getName() for inst in flops if inst.getName() not in enabled]
+    check(not lost, "every scan flip-flop has scan_en on SCE " + " ".join(lost[:5]))
+
+    visited = set()
+    lengths = []
+    for c in range(CHAINS):
+        net = block.findBTerm("scan_in[%d]" % c).getNet()
+        inverted = False
+        length = 0
+        last = None
+        while True:
+            ends = [(end, flip) for end, flip in reached(net, inverted) if is_shift_stage(end)]
+            if len(ends) != 1:
+                miss("chain %d breaks after %d flip-flops (%d next stages)" % (c, length, len(ends)))
+                break
+            end, inverted = ends[0]
+            if isinstance(end, odb.dbBTerm):
+                if check(end.getName() == "scan_out[%d]" % c and not inverted,
+                         "chain %d: scan_in[%d] to %s through %d flip-flops"
+                         % (c, c, end.getName(), length)):
+                    lengths.append(length)
+                break
+            last = end.getInst()
+            if last.getName() in visited or length > len(flops):
+                miss("chain %d loops at %s" % (c, last.getName()))
+                break
+            visited.add(last.getName())
+            length += 1
+            net = last.findITerm("Q").getNet()
+        if last is not None and "u_reset_sync" in last.getName() and "first_stage" in last.getName():
+            miss("chain %d ends on the reset synchroniser's first stage" % c)
+    if len(lengths) == CHAINS:
+        check(max(lengths) - min(lengths) <= 1, "chains balanced (%d to %d)" % (min(lengths), max(lengths)))
+        check(len(visited) == len(flops), "chains hold %d of %d scan flip-flops" % (len(visited), len(flops)))
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="check_floorplan")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--floorplan", default=RESULTS + "/2_floorplan.odb")
+    parser.add_argument("--placed", default=RESULTS + "/3_place.odb")
+    args = parser.parse_args()
+
+    settings = read_settings(args.config)
+    check_outline(settings, args.floorplan)
+    db, block = load(args.placed)
+    macros = check_macros(block)
+    if macros:
+        check_keep_outs(settings, db, block, macros)
+        check_pins(block, macros)
+    check_layers(settings, block)
+    check_scan(block)
+
+    if misses:
+        stop("FAIL, %d misses" % len(misses), 1)
+    stop("PASS", 0)
+
+
+main()
