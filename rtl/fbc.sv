@@ -96,8 +96,6 @@ module fbc #(
 
   logic             est_rd_valid;
   logic [1:0]       est_rd_tag;
-  logic [21:0]      est_rd_group;
-  logic [2:0]       est_rd_pos;
   logic             est_rd_hit;
   logic [12:0]      est_rd_i;
   logic [12:0]      est_rd_q;
@@ -255,8 +253,6 @@ module fbc #(
     .rx_mark_index (rx_mark_index),
     .est_rd_valid  (est_rd_valid),
     .est_rd_tag    (est_rd_tag),
-    .est_rd_group  (est_rd_group),
-    .est_rd_pos    (est_rd_pos),
     .est_rd_hit    (est_rd_hit),
     .est_rd_i      (est_rd_i),
     .est_rd_q      (est_rd_q),
@@ -590,10 +586,10 @@ module fbc #(
     .lane_done      (lane_done[LANES-1]),
     .lane_acc_i     (lane_acc_i),
     .lane_acc_q     (lane_acc_q),
+    .rx_group       (rx_group),
+    .rx_pos         (rx_pos),
     .est_rd_valid   (est_rd_valid),
     .est_rd_tag     (est_rd_tag),
-    .est_rd_group   (est_rd_group),
-    .est_rd_pos     (est_rd_pos),
     .est_rd_hit     (est_rd_hit),
     .est_rd_i       (est_rd_i),
     .est_rd_q       (est_rd_q)

@@ -16,10 +16,10 @@ module fbc_est_buf #(
   input  logic [LANES*35-1:0]  lane_acc_q,
 
   // LOOKUP FROM STAGE P
+  input  logic [3*22-1:0]      rx_group,
+  input  logic [3*3-1:0]       rx_pos,
   input  logic                 est_rd_valid,
   input  logic [1:0]           est_rd_tag,
-  input  logic [21:0]          est_rd_group,
-  input  logic [2:0]           est_rd_pos,
   output logic                 est_rd_hit,
   output logic [12:0]          est_rd_i,
   output logic [12:0]          est_rd_q
@@ -85,15 +85,44 @@ module fbc_est_buf #(
   logic [12:0] slot_q [6][LANES];
 
   logic [2:0] write_slot;
+
+  assign write_slot = {pending_tag, pending_group[0]};
+
+  // Every ensemble's current slot and entry are found from its own counters, which are
+  // registers, so that the sample's tag in stage P only selects among three answers.
+  logic [2:0]  current_match;
+  logic [12:0] current_i [3];
+  logic [12:0] current_q [3];
+
+  for (genvar e = 0; e < 3; e++) begin : g_current
+    logic [2:0]  slot;
+    logic [21:0] group;
+    logic [2:0]  pos;
+
+    assign group = rx_group[e*22 +: 22];
+    assign pos = rx_pos[e*3 +: 3];
+    assign slot = {2'(e), group[0]};
+    assign current_match[e] = slot_valid[slot] & (slot_group[slot] == group) & (pos < 3'(LANES));
+
+    always_comb begin
+      current_i[e] = 13'd0;
+      current_q[e] = 13'd0;
+      for (int j = 0; j < LANES; j++) begin
+        if (pos == 3'(j)) begin
+          current_i[e] = slot_i[slot][j];
+          current_q[e] = slot_q[slot][j];
+        end
+      end
+    end
+  end
+
   logic [2:0] read_slot;
   logic       read_match;
   logic       read_free;
 
-  assign write_slot = {pending_tag, pending_group[0]};
-  assign read_slot = {est_rd_tag, est_rd_group[0]};
-  assign read_match = est_rd_valid & (est_rd_tag != 2'd3) & slot_valid[read_slot]
-                    & (slot_group[read_slot] == est_rd_group);
-  assign read_free = read_match & (est_rd_pos == 3'(LANES - 1));
+  assign read_slot = {est_rd_tag, rx_group[est_rd_tag*22]};
+  assign read_match = est_rd_valid & (est_rd_tag != 2'd3) & current_match[est_rd_tag];
+  assign read_free = read_match & (rx_pos[est_rd_tag*3 +: 3] == 3'(LANES - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,17 +151,8 @@ module fbc_est_buf #(
   end
 
   // LOOKUP
-  assign est_rd_hit = read_match & (est_rd_pos < 3'(LANES));
-
-  always_comb begin
-    est_rd_i = 13'd0;
-    est_rd_q = 13'd0;
-    for (int j = 0; j < LANES; j++) begin
-      if (read_match && est_rd_pos == 3'(j)) begin
-        est_rd_i = slot_i[read_slot][j];
-        est_rd_q = slot_q[read_slot][j];
-      end
-    end
-  end
+  assign est_rd_hit = read_match;
+  assign est_rd_i = read_match ? current_i[est_rd_tag] : 13'd0;
+  assign est_rd_q = read_match ? current_q[est_rd_tag] : 13'd0;
 
 endmodule

@@ -39,8 +39,6 @@ module fbc_rx_path #(
   // ESTIMATE LOOKUP
   output logic           est_rd_valid,
   output logic [1:0]     est_rd_tag,
-  output logic [21:0]    est_rd_group,
-  output logic [2:0]     est_rd_pos,
   input  logic           est_rd_hit,
   input  logic [12:0]    est_rd_i,
   input  logic [12:0]    est_rd_q,
@@ -143,8 +141,6 @@ module fbc_rx_path #(
   assign port_cancel  = port_counted && ref_aligned[port_tag];
   assign est_rd_valid = port_cancel;
   assign est_rd_tag   = port_tag;
-  assign est_rd_group = group[port_tag];
-  assign est_rd_pos   = pos[port_tag];
 
   // ESTIMATE STAGE
   // The lookup takes most of stage P, so the sample and its estimate are
