@@ -36,7 +36,8 @@ early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb
 
 check-floorplan: place
-	openroad -exit -no_splash -python scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
+	openroad -exit -no_splash -python scripts/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_place.odb
 
 # CONTINUOUS INTEGRATION
 test ci: model bench mutants early check-floorplan

@@ -1,0 +1,127 @@
+Floorplan and clocking
+======================
+
+The block is one flat level. Its floorplan follows the data flow: the receive and output links on the
+west edge feed the receive path, the lanes sit between the history's read pins and the tap banks' pins,
+and the refresh engine sits at the east end beside the spectrum and pattern banks. The clock enters at
+the south-east corner.
+
+Outline
+-------
+
+The outline is sized from the synthesized netlist at 53% starting utilization, cells and macros counted,
+with an aspect ratio of 1.5:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after scan replacement (floorplan)
+     - about 1,114,000 um2
+   * - SRAM macros, five 416.64 x 118.78 and one 685.49 x 219.77
+     - 398,000 um2
+   * - die
+     - 2061.0 x 1380.8 um (2.846 mm2), 1.49:1
+   * - core margin
+     - 10 um
+   * - starting utilization
+     - 53.2%
+
+The figures are from run ``place-3`` (runs/README.rst). They replace the plan's estimate of about
+500,000 um2 of cells, which assumed about 32,000 cells; the first synthesis gave 72,986 logic cells with
+four lanes (runs/first-synthesis.rst).
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - from the west
+     - orientation
+   * - north, flush with the top edge
+     - ``u_history``, gap for ``ref_*`` and ``alarm``, ``u_spectrum_b``, ``u_pattern``
+     - R0
+   * - south, flush with the bottom edge
+     - ``u_tap_a``, ``u_tap_b``, ``u_spectrum_a``
+     - MX
+
+Every SRAM has its pins on the bottom edge of its LEF, so R0 turns the north row's pins down and MX
+turns the south row's pins up, both toward the central band. No macro stands in the central band, so
+Metal1 to Metal4 are free across it. The south-east corner beyond ``u_spectrum_a`` stays free of macros
+for the clock entry. Each macro has a 5 um keep-out, and the 25 um band in front of its pins is held to
+half density during global placement, because about 260 SRAM inputs need two ``sg13g2_dlygate4sd3_1``
+each for hold at the slow corner (review finding B2) and the capture registers must sit at the pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west, between the macro rows
+     - ``rx_*`` above ``out_*``
+   * - north, between ``u_history`` and ``u_spectrum_b``
+     - ``ref_*``, ``alarm``
+   * - east, south end
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - south, 20 um from the east corner
+     - ``clk``
+
+Power grid
+----------
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, with the block's
+supply pins on TopMetal1. Metal5 straps cross each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``). TopMetal2 is left to the top level. The static drop limit is 3% on each rail.
+
+Signals route on Metal2 to Metal5; Metal1 carries only the cells' own wiring and the rails.
+
+Clocking
+--------
+
+There is one clock, ``clk`` at 8.333 ns, with a shift mode at 40 ns. The refresh engine runs behind one
+clock gate (``sg13g2_slgcp_1``), open while it folds a sample or computes, with ``scan_en`` on its test
+input. The spectrum banks hang on the gated clock. The other SRAM clock pins sit on the leaves of their
+own launching registers.
+
+The tree is to run from the south-east corner up into the central band and west to the lanes, with the
+refresh branch near the east end. The target is 2.4 ns of insertion delay and 0.5 ns of skew at the slow
+corner, against limits of 2.7 and 0.6 ns, and the port registers within 0.3 ns of the mean arrival. The
+tree has not been built yet.
+
+Budgets
+-------
+
+Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - external delay
+     - left for the block at 8.333 ns, less 0.25 ns uncertainty
+   * - ``rx_*`` in
+     - 3.3 ns
+     - 4.78 ns to the port register
+   * - ``out_*`` out
+     - 3.75 ns
+     - 4.33 ns from the output register
+   * - ``ref_*`` in
+     - 4.2 ns
+     - 3.88 ns to the port register
+   * - ``alarm`` out
+     - 4.5 ns
+     - 3.58 ns from the alarm register
+   * - test and scan ports
+     - 30% of the period
+     - 70% of the period
+
+The history's read data leave the macro 6.5 to 6.9 ns after its clock at the slow corner. With 0.25 ns
+of uncertainty, about 0.31 ns of setup and 5% derate, about 0.65 ns remain for the wire into the capture
+register, so the capture registers sit at the pins with no logic in front (review finding O7), and
+``B_CLK`` must arrive no later than their clock.
