@@ -65,3 +65,60 @@ Other paths of place-2, worst at each unit's registers:
      - pending tag into the next index
 
 Run place-3 is the placement with both fixes; its figures are in the run table.
+
+Run place-3: both fixes
+-----------------------
+
+With the estimate lookup restructured, the placed design meets setup at the slow corner with ideal
+clocks in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - ``func`` worst slack (ns)
+     - ``func`` TNS (ns)
+     - ``shift`` worst slack (ns)
+   * - place-1
+     - detailed placement
+     - -0.589
+     - -13.15
+     - -8.760, then +3.240 with the reset bound fixed
+   * - place-2
+     - resizing after global placement
+     - -2.140
+     - -41.22
+     - not timed
+   * - place-3
+     - resizing after global placement
+     - +0.059
+     - 0
+     - not timed
+   * - place-3
+     - detailed placement
+     - +0.198
+     - 0
+     - +3.680
+
+The paths that the plan and its review single out, in place-3 after detailed placement::
+
+    history read (O7)    u_history.u_macro/B_DOUT[23] -> u_window.capture[23]     7.25 of 7.73 ns   +0.47
+    advance copies       u_sched.adv_window, u_sched.adv_tap (D pins)             7.34 of 7.69 ns   +0.35
+                         from adv_window: u_sched.started_group[9]                                  +2.13
+                         from adv_tap: u_tap_read.flip_point[29]                                    +3.58
+    tap word             u_tap_read.tap_word[3] (D)                                                 +5.61
+                         u_tap_read.g_lane_tap[3].tap_copy[24] (D)                                  +5.38
+                         tap copies into g_lane[2].u_lane.qq_high[19]                               +0.80
+    worst overall        u_ref_in.next_index[47]                                                    +0.20
+                         u_refresh.ring[3][5]                                                       +0.30
+                         u_sched.wait_ref                                                           +0.31
+
+The tap word crosses the lane area in its own cycle (about 2.1 ns into each per-lane copy), and the
+copies reach the lanes' first multiply stage with 0.8 ns to spare. The history read path keeps 0.47 ns
+with ideal clocks, against the review's estimate of 0.65 ns at zero skew, so the clock tree must bring
+``B_CLK`` no later than the capture registers' clock.
+
+What was not checked here: hold (no clock tree yet), the fast corner, slew and capacitance after repair
+(two SRAM data inputs of ``u_tap_b`` are 10 ps over the 0.6 ns slew limit before repair), and routed
+parasitics.

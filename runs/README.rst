@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow on the whole design. WNS and TNS are setup at the slow corner in the
+``func`` mode from ``scripts/placed_timing.tcl`` (placement parasitics, ideal clocks). Hold, overflow and
+DRC need a clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - synth-1
+     - 511ccb7
+     - synthesis
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - 72,986 logic cells, 953,368 um2 before scan
+   * - place-1
+     - 7c3b733
+     - detailed placement
+     - -0.589
+     - -13.15
+     - none
+     - none
+     - none
+     - die 2061.0 x 1380.8 um
+   * - place-2
+     - 154083c
+     - global placement and resizing
+     - -2.140
+     - -41.22
+     - none
+     - none
+     - none
+     - die 2061.0 x 1380.8 um
+   * - place-3
+     - e31e71e
+     - detailed placement
+     - +0.198
+     - 0
+     - none
+     - none
+     - none
+     - die 2061.0 x 1380.8 um, 1,571,224 um2 of cells and macros (57%)
+
+Records:
+
+- first-synthesis.rst: the cell count and the choice of four lanes
+- placement-timing.rst: the estimate lookup, the reset bound in shift mode, and the paths of place-3
