@@ -6,7 +6,7 @@ RESULTS = build/flow/results/ihp-sg13g2/fbc/base
 PYTHON ?= python3
 
 .PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish \
-        early check-floorplan signoff views clean
+        early check-floorplan check-placed signoff views clean
 
 all: finish views
 
@@ -39,8 +39,11 @@ check-floorplan: place
 	openroad -exit -no_splash -python scripts/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_place.odb
 
+check-placed: place
+	DB=$(RESULTS)/3_place.odb openroad -exit -no_splash scripts/check_placed.tcl
+
 # CONTINUOUS INTEGRATION
-test ci: model bench mutants early check-floorplan
+test ci: model bench mutants early check-floorplan check-placed
 
 # SIGN-OFF AND HAND-OFF
 signoff: finish

@@ -6,3 +6,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# REPAIR BUFFERS ON THE GRID
+# Buffers that placement repair added have no supply connections until the rules are applied again.
+global_connect
