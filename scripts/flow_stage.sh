@@ -10,11 +10,11 @@ stamps=$work/stamps
 mkdir -p "$stamps"
 
 inputs_synth="design.json rtl/*.sv constraints/*.sdc flow/config.mk"
-inputs_floorplan="flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/tracks.tcl"
-inputs_place="flow/scan_stitch.tcl flow/place*.tcl"
-inputs_cts="flow/post_cts.tcl flow/cts*.tcl"
-inputs_route="flow/global_route.tcl flow/fastroute.tcl flow/route*.tcl"
-inputs_finish="flow/finish*.tcl"
+inputs_floorplan="flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/tracks.tcl"
+inputs_place="flow/scan_stitch.tcl flow/detail_place.tcl"
+inputs_cts="flow/post_cts.tcl"
+inputs_route="flow/global_route.tcl flow/fastroute.tcl"
+inputs_finish="scripts/flow_stage.sh"
 
 hash_of() {
   cat $(ls $1 2>/dev/null) 2>/dev/null | sha256sum | cut -d' ' -f1
