@@ -14,7 +14,7 @@ inputs_floorplan="flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pd
 inputs_place="flow/scan_stitch.tcl flow/detail_place.tcl"
 inputs_cts="flow/post_cts.tcl"
 inputs_route="flow/global_route.tcl flow/fastroute.tcl"
-inputs_finish="scripts/flow_stage.sh"
+inputs_finish="flow/config.mk"
 
 hash_of() {
   cat $(ls $1 2>/dev/null) 2>/dev/null | sha256sum | cut -d' ' -f1
