@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on the whole design. WNS and TNS are setup at the slow corner in the
-``func`` mode from ``scripts/placed_timing.tcl`` (placement parasitics, ideal clocks). Hold, overflow and
-DRC need a clock tree and routing, which no run has reached yet.
+``func`` mode from ``scripts/placed_timing.tcl`` (placement parasitics, ideal clocks), and after the
+clock tree with propagated clocks. Overflow and DRC need routing, which no run has finished yet.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,18 @@ DRC need a clock tree and routing, which no run has reached yet.
      - none
      - die 2061.0 x 1380.8 um, 1,571,224 um2 of cells and macros (57%)
 
+   * - cts-1
+     - e31e71e
+     - clock tree (stock) and repair
+     - -0.049
+     - -0.049
+     - +0.067 slow, +0.052 fast
+     - none
+     - none
+     - 1,648,958 um2 of cells and macros (60%)
+
 Records:
 
 - first-synthesis.rst: the cell count and the choice of four lanes
 - placement-timing.rst: the estimate lookup, the reset bound in shift mode, and the paths of place-3
+- clock-tree-first.rst: the stock tree, its insertion delay and the late ``B_CLK`` of the history
