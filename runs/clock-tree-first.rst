@@ -6,7 +6,7 @@ Run cts-1 built the flow's stock tree on the place-3 database (``make cts`` with
 far the stock tree is from the plan before the planned trunk is written. It is not the plan's tree: the
 tree builder puts the six SRAM clock pins on a macro tree of their own, away from their registers.
 
-Figures from ``openroad`` with one corner loaded at a time, propagated clocks and placement parasitics,
+Figures from ``scripts/placed_timing.tcl`` with TREE=1, one corner at a time, propagated clocks and placement parasitics,
 ``func`` mode:
 
 .. list-table::
