@@ -1,0 +1,37 @@
+# Usage: openroad -exit scripts/write_views.tcl with CORNER (slow, typ or fast) and VIEWS (output folder)
+# in the environment. One corner a session, because with several loaded the fast view takes the slow
+# clock-to-output delays.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set results build/flow/results/ihp-sg13g2/fbc/base
+set views $::env(VIEWS)
+set corner $::env(CORNER)
+set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set macros [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+file mkdir $views
+
+# LIBRARIES AND LAYOUT
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$macros.lib
+read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$macros.lib
+read_db $results/6_final.odb
+
+# FUNCTIONAL CONSTRAINTS WITH THE BUILT TREE
+set ::env(MODE) func
+set ::clock_tree_built 1
+read_sdc constraints/fbc.sdc
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/fbc_$corner.spef
+
+# TIMING MODEL
+write_timing_model -library_name fbc_$corner $views/fbc_$corner.lib
+
+# CORNER-FREE VIEWS, FROM THE SLOW SESSION
+if {$corner eq "slow"} {
+  write_verilog $views/fbc.v
+  write_sdc $views/fbc.sdc
+  write_abstract_lef -bloat_occupied_layers $views/fbc.lef
+  file copy -force $results/6_final.gds $views/fbc.gds
+}
