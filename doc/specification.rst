@@ -103,8 +103,9 @@ Latency
 ~~~~~~~
 
 A receive word is captured at a rising edge c and its cancelled sample is launched on ``out_*`` at edge
-c + 2. The path has three register stages: the port register, the subtract and saturate stage, and the
-output register. The requirement is at most four cycles.
+c + 2. The path has three register stages: the port register, from which the estimate is looked up,
+the register that holds the sample with its estimate, and the output register, ahead of which the
+subtraction and saturation run. The requirement is at most four cycles.
 
 FIR engine
 ~~~~~~~~~~
