@@ -75,9 +75,12 @@ Pins
 Power grid
 ----------
 
-The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, with the block's
-supply pins on TopMetal1. Metal5 straps cross each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
-``VSS!``). TopMetal2 is left to the top level. The static drop limit is 3% on each rail.
+The grid has Metal1 rails and vertical TopMetal1 straps, with the block's supply pins on TopMetal1.
+Horizontal Metal5 straps cross each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). In the
+core the rails take via stacks straight from TopMetal1, because the grid generator cannot feed Metal1
+rails through horizontal Metal5 straps there (PDN-0179), so the plan's core Metal5 straps are left out.
+TopMetal2 is left to the top level. The static drop limit is 3% on each rail; it has not been measured
+yet.
 
 Signals route on Metal2 to Metal5; Metal1 carries only the cells' own wiring and the rails.
 

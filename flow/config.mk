@@ -7,7 +7,6 @@ export NUM_CORES ?= 4
 export VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/fbc.sdc
-export FBC_SDC = $(SDC_FILE)
 
 # SRAM MACROS
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -17,6 +16,7 @@ export ADDITIONAL_GDS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds
 export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+# With ADDITIONAL_LIBS set, slang keeps every Liberty cell, the SRAMs among them, as a black box.
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # CORNERS
@@ -61,6 +61,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
+# SDC_FILE is unset by the time the tree is built, so the hook reads the path from here.
+export FBC_SDC = constraints/fbc.sdc
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

@@ -1,4 +1,3 @@
-# ORFS sources this file inside a procedure, so values that the procedures below share live in ::fbc.
 proc find_macro {wrapper} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -50,6 +49,8 @@ proc hold_band_beside {inst pin_side} {
   add_blockage $left $bottom $right $top $::fbc(hold_band_density)
 }
 
+# ORFS sources this file inside a procedure, so the values that the procedures above share
+# live in the global array fbc.
 set core [[ord::get_db_block] getCoreArea]
 set ::fbc(left) [microns [$core xMin]]
 set ::fbc(bottom) [microns [$core yMin]]
@@ -62,21 +63,20 @@ set pattern [find_macro u_pattern]
 set tap_a [find_macro u_tap_a]
 set tap_b [find_macro u_tap_b]
 set spectrum_a [find_macro u_spectrum_a]
-set wide [microns [[$history getMaster] getWidth]]
-set tall [microns [[$history getMaster] getHeight]]
-set bank_wide [microns [[$tap_a getMaster] getWidth]]
-set bank_tall [microns [[$tap_a getMaster] getHeight]]
+set history_height [microns [[$history getMaster] getHeight]]
+set bank_width [microns [[$tap_a getMaster] getWidth]]
+set bank_height [microns [[$tap_a getMaster] getHeight]]
 
 # Neighbours in a row share no pins, so only their two row keep-outs lie between them.
 set row_gap [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
 
 # NORTH ROW
 # Every SRAM pin is on the bottom edge in the LEF, so R0 turns the north row's pins to the centre.
-place_at $history $::fbc(left) [expr {$::fbc(top) - $tall}] R0
-set pattern_x [expr {$::fbc(right) - $bank_wide}]
-place_at $pattern $pattern_x [expr {$::fbc(top) - $bank_tall}] R0
-set spectrum_b_x [expr {[microns [[$pattern getBBox] xMin]] - $row_gap - $bank_wide}]
-place_at $spectrum_b $spectrum_b_x [expr {$::fbc(top) - $bank_tall}] R0
+place_at $history $::fbc(left) [expr {$::fbc(top) - $history_height}] R0
+set pattern_x [expr {$::fbc(right) - $bank_width}]
+place_at $pattern $pattern_x [expr {$::fbc(top) - $bank_height}] R0
+set spectrum_b_x [expr {[microns [[$pattern getBBox] xMin]] - $row_gap - $bank_width}]
+place_at $spectrum_b $spectrum_b_x [expr {$::fbc(top) - $bank_height}] R0
 
 # The transmit reference and the alarms enter between u_history and u_spectrum_b.
 set north_gap [expr {[microns [[$spectrum_b getBBox] xMin]] - [microns [[$history getBBox] xMax]]}]
@@ -97,9 +97,9 @@ if {$corner_width < 150.0} {
 }
 
 # HOLD BANDS
-# The band in front of the pins, beyond the row keep-out, is held to half density so that the
-# capture registers and the SRAM input hold buffers (about 260 inputs, two dlygate4sd3_1 each at
-# the slow corner) still find room beside the pins after repair.
+# Global placement fills the band in front of the pins, beyond the row keep-out, to half density
+# at most, so that the capture registers sit by the pins and the SRAM input hold buffers (about
+# 260 inputs, two dlygate4sd3_1 each at the slow corner) still find room there after repair.
 set ::fbc(hold_band) 25.0
 set ::fbc(hold_band_density) 50.0
 foreach inst [list $history $spectrum_b $pattern] {

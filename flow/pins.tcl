@@ -22,9 +22,6 @@ proc port_names {args} {
   return $names
 }
 
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set die_right [microns [$die xMax]]
 # Pins keep 5 um clear of the macro corners.
 set clearance 5.0
 
@@ -53,5 +50,6 @@ set_io_pin_constraint -region right:[format %.2f $south_row_bottom]-[format %.2f
 
 # CLOCK
 # The clock enters on the south edge 20 um from the south-east corner, below the free corner.
+set die_right [microns [[[ord::get_db_block] getDieArea] xMax]]
 place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list [expr {$die_right - 20.0}] 0.0] \
   -pin_size {0.4 2.0} -force_to_die_boundary

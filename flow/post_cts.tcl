@@ -1,5 +1,5 @@
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again
-# before any repair. SDC_FILE is gone by this stage, hence FBC_SDC.
+# before any repair.
 set ::clock_tree_built 1
 source $::env(FBC_SDC)
 estimate_parasitics -placement

@@ -3,6 +3,8 @@
 remove_buffers
 
 # SCAN FLOPS
+# The swap comes before the core is sized, so that the starting utilization counts the larger
+# flops, and well before the grid, after which scan_replace crashes on this platform.
 scan_replace
 
 set block [ord::get_db_block]
