@@ -68,4 +68,5 @@ Records:
 
 - first-synthesis.rst: the cell count and the choice of four lanes
 - placement-timing.rst: the estimate lookup, the reset bound in shift mode, and the paths of place-3
+- mutants.rst: the survivors and the tests that caught them
 - clock-tree-first.rst: the stock tree, its insertion delay and the late ``B_CLK`` of the history
