@@ -6,7 +6,7 @@ RESULTS = build/flow/results/ihp-sg13g2/fbc/base
 PYTHON ?= python3
 
 .PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish \
-        early check-floorplan check-placed signoff views clean
+        early check-floorplan check-placed reset-x signoff views clean
 
 all: finish views
 
@@ -45,8 +45,12 @@ check-placed: place
 # CONTINUOUS INTEGRATION
 test ci: model bench mutants early check-floorplan check-placed
 
+# OWN CHECKS
+reset-x:
+	tests/reset_x/run.sh
+
 # SIGN-OFF AND HAND-OFF
-signoff: finish
+signoff: finish reset-x
 	$(SIGNOFF)
 
 views: finish
