@@ -6,7 +6,7 @@ RESULTS = build/flow/results/ihp-sg13g2/fbc/base
 PYTHON ?= python3
 
 .PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish \
-        early check-floorplan check-placed reset-x signoff views clean
+        early check-floorplan check-placed reset-x scan-shift signoff views clean
 
 all: finish views
 
@@ -49,8 +49,11 @@ test ci: model bench mutants early check-floorplan check-placed
 reset-x:
 	tests/reset_x/run.sh
 
+scan-shift: finish
+	tests/scan_shift/run.sh
+
 # SIGN-OFF AND HAND-OFF
-signoff: finish reset-x
+signoff: finish reset-x scan-shift
 	$(SIGNOFF)
 
 views: finish
