@@ -64,9 +64,20 @@ clock tree with propagated clocks. Overflow and DRC need routing, which no run h
      - none
      - 1,648,958 um2 of cells and macros (60%)
 
+   * - route-1
+     - e31e71e
+     - detailed routing and finishing (flow figures)
+     - +0.15
+     - 0
+     - -0.10 slow
+     - 0
+     - 0 (router)
+     - 2.75 mm2 of instances with fill
+
 Records:
 
 - first-synthesis.rst: the cell count and the choice of four lanes
 - placement-timing.rst: the estimate lookup, the reset bound in shift mode, and the paths of place-3
 - mutants.rst: the survivors and the tests that caught them
 - clock-tree-first.rst: the stock tree, its insertion delay and the late ``B_CLK`` of the history
+- route-first.rst: the first routed layout, its hold, slew, fanout and drop misses
