@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on the whole design. WNS and TNS are setup at the slow corner in the
-``func`` mode from ``scripts/placed_timing.tcl`` (placement parasitics, ideal clocks), and after the
-clock tree with propagated clocks. Overflow and DRC need routing, which no run has finished yet.
+``func`` mode from ``scripts/placed_timing.tcl`` (placement parasitics, ideal clocks), after the clock
+tree with propagated clocks, and for route-1 the flow's own report after routing.
 
 .. list-table::
    :header-rows: 1
