@@ -41,3 +41,20 @@ Metal5 straps (floorplan notes, section Power grid), so the grid pitch is the fi
 
 Not run on this layout: the sign-off checks themselves (timing with sign-off's extraction, DRC, LVS,
 antennas, power and drop on a workload), the scan shift simulation, and the clock tree check.
+
+Sign-off checks on route-1
+--------------------------
+
+``signoff run`` was then run on the route-1 database with a copy of the configuration that points at
+it, for the groups that need no GDS (``--only corners,parasitics,slack,clocks,electrical,placement,macros,grid``).
+Its verdict was SIGNOFF FAIL on slack and electrical; placement, parasitics, corners, grid, macros and
+clocks passed. Its lines::
+
+    fail setup/func/slow_1p08V_125C: -0.002036 ns, u_config.cfg_enable[1]$_DFFE_PN0P_/Q to u_sched.wait_ref$_DFF_PN0_/D; 1 of 13781 endpoints miss
+    fail hold/func/slow_1p08V_125C: -0.048798 ns, u_refresh.spa_wdata[0]$_DFF_P_/Q to u_spectrum_a.u_macro/A_DIN[0]; 3 of 13780 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.071339 ns, u_refresh.spb_wdata[21]$_DFF_P_/Q to u_spectrum_b.u_macro/A_DIN[21]; 30 of 13780 endpoints miss
+    fail slew/func/slow_1p08V_125C: 5 pins over; worst u_tap_a.u_macro/A_ADDR[1] 0.7099 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 8 pins over; worst u_tap_b.u_macro/A_DOUT[2] 87.63 fF (at most 64)
+    figures: die_area_um2=2.8486e+06 cell_area_um2=1.2609e+06 setup_slack_ns=-0.002036 hold_slack_ns=-0.071339
+
+The shift mode shows the same hold misses. Routing, antennas, power, drop, DRC and LVS were not run.
