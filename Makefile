@@ -6,7 +6,7 @@ RESULTS = build/flow/results/ihp-sg13g2/fbc/base
 PYTHON ?= python3
 
 .PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish \
-        early check-floorplan check-placed reset-x scan-shift signoff views clean
+        early check-floorplan check-placed reset-x scan-shift clock-tree signoff views clean
 
 all: finish views
 
@@ -52,8 +52,11 @@ reset-x:
 scan-shift: finish
 	tests/scan_shift/run.sh
 
+clock-tree: finish
+	DB=$(RESULTS)/6_final.odb scripts/check_clock_tree.sh
+
 # SIGN-OFF AND HAND-OFF
-signoff: finish reset-x scan-shift
+signoff: finish reset-x scan-shift clock-tree
 	$(SIGNOFF)
 
 views: finish

@@ -54,17 +54,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PRE_DETAIL_PLACE_TCL = flow/detail_place.tcl
 
-# CLOCK TREE
-# The Liberty fanout limit of 8 binds the tree too, so leaf clusters stay at 8 sinks.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/post_cts.tcl
-# SDC_FILE is unset by the time the tree is built, so the hook reads the path from here.
-export FBC_SDC = constraints/fbc.sdc
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
-
-# ROUTING
-export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+# CLOCK TREE, ROUTING AND FINISH
+# Kept apart so that a change there leaves synthesis, floorplan and placement as they are.
+include flow/backend.mk

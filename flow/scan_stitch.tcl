@@ -1,5 +1,5 @@
 # Chains follow the placement in horizontal bands, east to west and back, so that each shift
-# path is a neighbour hop. The one long path is cut into equal chains.
+# path is a neighbour hop. Each clock group's path is cut into equal chains.
 set block [ord::get_db_block]
 set chains 8
 set band_height 30.0
@@ -15,25 +15,66 @@ if {[llength $flops] < $chains} {
   utl::error FLW 921 "Only [llength $flops] scan flip-flops, fewer than $chains chains."
 }
 
-# SERPENTINE ORDER
-set keyed {}
+# CLOCK GROUPS
+# Each chain stays on one clock net, the free clock or the refresh engine's gated clock, so that
+# no shift path crosses the clock gate and no chain needs a lockup latch.
+set sizes {}
 foreach inst $flops {
-  lassign [$inst getLocation] x y
-  set band [expr {int([ord::dbu_to_microns $y] / $band_height)}]
-  set along [expr {$band % 2 ? $x : -$x}]
-  lappend keyed [list $band $along $inst]
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    utl::error FLW 924 "[$inst getName] has no clock."
+  }
+  dict lappend sizes [$clock getName] $inst
 }
-set path {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-  lappend path [lindex $entry 2]
+set groups {}
+dict for {clock members} $sizes {
+  lappend groups [list $clock [llength $members]]
+}
+set groups [lsort -integer -decreasing -index 1 $groups]
+if {[llength $groups] > $chains} {
+  utl::error FLW 925 "[llength $groups] clock nets reach scan flip-flops, more than $chains chains."
+}
+
+# CHAINS PER GROUP
+# Chains are shared out by group size, at least one each, and the largest group takes the rest.
+set shares {}
+set given 0
+foreach group [lrange $groups 1 end] {
+  set share [expr {max(1, round(double($chains) * [lindex $group 1] / [llength $flops]))}]
+  lappend shares $share
+  incr given $share
+}
+set shares [linsert $shares 0 [expr {$chains - $given}]]
+
+# SERPENTINE ORDER
+proc serpentine {insts band_height} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set band [expr {int([ord::dbu_to_microns $y] / $band_height)}]
+    set along [expr {$band % 2 ? $x : -$x}]
+    lappend keyed [list $band $along $inst]
+  }
+  set path {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend path [lindex $entry 2]
+  }
+  return $path
+}
+
+set chain_list {}
+foreach group $groups share $shares {
+  set path [serpentine [dict get $sizes [lindex $group 0]] $band_height]
+  set total [llength $path]
+  for {set k 0} {$k < $share} {incr k} {
+    lappend chain_list [lrange $path [expr {$k * $total / $share}] [expr {($k + 1) * $total / $share - 1}]]
+  }
+  utl::info FLW 926 "Clock net [lindex $group 0]: [lindex $group 1] scan flip-flops in $share chains."
 }
 
 # CHAINS
-set total [llength $path]
 for {set c 0} {$c < $chains} {incr c} {
-  set first [expr {$c * $total / $chains}]
-  set last [expr {($c + 1) * $total / $chains - 1}]
-  set chain [lrange $path $first $last]
+  set chain [lindex $chain_list $c]
 
   # A chain that ends on the synchroniser's first stage would shift through a crossing, so
   # that flop moves one place in.

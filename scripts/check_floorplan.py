@@ -406,12 +406,13 @@ def check_scan(block):
     check(not lost, "every scan flip-flop has scan_en on SCE " + " ".join(lost[:5]))
 
     visited = set()
-    lengths = []
+    lengths = {}
     for c in range(CHAINS):
         net = block.findBTerm("scan_in[%d]" % c).getNet()
         inverted = False
         length = 0
         last = None
+        clocks = set()
         while True:
             ends = [(end, flip) for end, flip in reached(net, inverted) if is_shift_stage(end)]
             if len(ends) != 1:
@@ -422,19 +423,23 @@ def check_scan(block):
                 if check(end.getName() == "scan_out[%d]" % c and not inverted,
                          "chain %d: scan_in[%d] to %s through %d flip-flops"
                          % (c, c, end.getName(), length)):
-                    lengths.append(length)
+                    check(len(clocks) == 1, "chain %d stays on one clock net %s" % (c, " ".join(sorted(clocks))))
+                    lengths.setdefault(" ".join(sorted(clocks)), []).append(length)
                 break
             last = end.getInst()
             if last.getName() in visited or length > len(flops):
                 miss("chain %d loops at %s" % (c, last.getName()))
                 break
             visited.add(last.getName())
+            clock = last.findITerm("CLK").getNet()
+            clocks.add(clock.getName() if clock is not None else "none")
             length += 1
             net = last.findITerm("Q").getNet()
         if last is not None and "u_reset_sync" in last.getName() and "first_stage" in last.getName():
             miss("chain %d ends on the reset synchroniser's first stage" % c)
-    if len(lengths) == CHAINS:
-        check(max(lengths) - min(lengths) <= 1, "chains balanced (%d to %d)" % (min(lengths), max(lengths)))
+    if sum(len(group) for group in lengths.values()) == CHAINS:
+        for clock, group in sorted(lengths.items()):
+            check(max(group) - min(group) <= 1, "chains on %s balanced (%d to %d)" % (clock, min(group), max(group)))
         check(len(visited) == len(flops), "chains hold %d of %d scan flip-flops" % (len(visited), len(flops)))
 
 

@@ -12,9 +12,9 @@ mkdir -p "$stamps"
 inputs_synth="design.json rtl/*.sv constraints/*.sdc flow/config.mk"
 inputs_floorplan="flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl"
 inputs_place="flow/scan_stitch.tcl flow/detail_place.tcl"
-inputs_cts="flow/post_cts.tcl"
+inputs_cts="flow/backend.mk flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl"
 inputs_route="flow/global_route.tcl"
-inputs_finish="flow/config.mk"
+inputs_finish=""
 
 hash_of() {
   cat $(ls $1 2>/dev/null) 2>/dev/null | sha256sum | cut -d' ' -f1

@@ -21,3 +21,27 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["constraints/fbc.sdc"]
 vars = { MODE = "shift" }
+
+# Scan is stitched after global placement: the chains' ports are rewired and the
+# functional comparison holds the shift enable low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces flip-flops by scan flip-flops before the grid and stitches eight chains by location after global placement"
+
+# The reset pin reaches the registers only through the two-stage synchroniser in
+# functional mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchroniser"
+
+# In shift the test mode bypasses the synchroniser so that the pin drives the reset
+# directly; the scan shift simulation exercises that mode.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchroniser so that the tester controls the reset directly"

@@ -1,0 +1,27 @@
+# REPORTS
+# Sign-off and the own checks report the figures, so the stock metrics are skipped.
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The Liberty fanout limit of 8 binds the tree too, so leaf clusters stay at 8 sinks.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+# Buffers 300 um apart on the trunk: at 100 um the paths held 14 to 15 buf_16 and the insertion
+# delay reached 2.6 ns at the earliest register (run cts-1); at 300 um they hold 7 to 8.
+export CTS_BUF_DISTANCE = 300
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+# SDC_FILE is unset by the time the tree is built, so the hook reads the path from here.
+export FBC_SDC = constraints/fbc.sdc
+# Hold repaired to 0.05 ns after the tree came out at -0.05 to -0.07 ns on the routed layout
+# (run route-1), so the margin covers that loss.
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.0
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+
+# FINISH
+# Fillers only: the platform default adds decap cells to the fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

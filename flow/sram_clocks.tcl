@@ -1,0 +1,149 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin goes on the leaf that clocks most of its own registers: the capture
+# registers for the history's read port (B_CLK must not be later than them), the launching
+# registers elsewhere (their hold against the SRAM input pins).
+proc fbc_is_register {inst} {
+  string match sg13g2_sdf* [[$inst getMaster] getName]
+}
+
+proc fbc_port_pins {inst port direction} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match ${port}_* $name] || [string match *CLK $name] || [string match *BIST* $name]} {
+      continue
+    }
+    if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc fbc_registers_near {iterms direction depth} {
+  set found {}
+  set seen {}
+  set front $iterms
+  for {set level 0} {$level < $depth && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach iterm $front {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {$direction eq "in" ? ![$other isOutputSignal] : ![$other isInputSignal]} {
+          continue
+        }
+        set inst [$other getInst]
+        if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        if {[fbc_is_register $inst]} {
+          lappend found $inst
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          if {$direction eq "in" ? [$pin isInputSignal] : [$pin isOutputSignal]} {
+            lappend next $pin
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+proc fbc_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc fbc_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc fbc_root {net} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    set driver [fbc_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+foreach entry $::fbc_sram_clocks {
+  lassign $entry macro_name pin net_name
+  set macro [$block findInst $macro_name]
+  set port [string index $pin 0]
+  set two_port [expr {[llength [fbc_port_pins $macro B in]] > 0}]
+  # The tap banks are written from the refresh engine's gated registers as well, so where no
+  # register of the pin's own clock lies this close the search widens.
+  if {$two_port && $port eq "B"} {
+    set searches [list [list B out 2] [list B in 3]]
+  } else {
+    set searches [list [list $port in 3] [list $port out 2] [list $port in 8]]
+  }
+  set votes {}
+  foreach search $searches {
+    lassign $search side direction depth
+    set registers [fbc_registers_near [fbc_port_pins $macro $side $direction] $direction $depth]
+    foreach register $registers {
+      set leaf [[$register findITerm CLK] getNet]
+      if {[fbc_driver $leaf] eq "NULL" || [fbc_root $leaf] ne $net_name} {
+        continue
+      }
+      dict incr votes [$leaf getName]
+    }
+    if {[dict size $votes] > 0} {
+      break
+    }
+  }
+  if {[dict size $votes] == 0} {
+    utl::error FLW 933 "$macro_name/$pin: no register on $net_name found beside its pins."
+  }
+  set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  set leaf [$block findNet $leaf_name]
+  set clock_pin [$macro findITerm $pin]
+
+  # Twin of the leaf buffer
+  # The twin drives the pin alone, so the SRAM clock comes a little ahead of the registers on the
+  # leaf, which helps the SRAM input hold and the read data and costs only SRAM input setup.
+  set leaf_buffer [[fbc_driver $leaf] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  if {[fbc_sinks $parent] >= 8} {
+    if {[fbc_sinks $leaf] >= 8} {
+      utl::error FLW 935 "$macro_name/$pin: leaf $leaf_name and its parent [$parent getName] are both full."
+    }
+    $clock_pin connect $leaf
+    utl::info FLW 934 "$macro_name/$pin on leaf $leaf_name ([dict get $votes $leaf_name] registers of its own)."
+    continue
+  }
+  set suffix "[string map {. _} $macro_name]_$pin"
+  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$suffix"]
+  set twin_net [odb::dbNet_create $block "clknet_sram_$suffix"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $parent
+  [$twin findITerm X] connect $twin_net
+  $clock_pin connect $twin_net
+  lassign [$leaf_buffer getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  utl::info FLW 936 "$macro_name/$pin on a twin of [$leaf_buffer getName] ([dict get $votes $leaf_name] registers of its own on $leaf_name)."
+}
