@@ -1,24 +1,32 @@
-// Shift check of the eight scan chains of a netlist of the block.
+// Shift test of the eight scan chains of a gate-level netlist of the block.
 `timescale 1ns/1ps
 module fbc_scan_shift_tb;
-  localparam int CYCLES = 2200;
-  localparam int LONGEST = 1500;
+  localparam int CHAINS = 8;
+  localparam int MARGIN = 256;     // cycles shifted beyond twice the longest chain
 
-  logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        test_mode = 1'b1;
-  logic        scan_en = 1'b1;
-  logic [7:0]  scan_in = 8'h00;
-  logic [7:0]  scan_out;
-  logic        out_valid;
-  logic [1:0]  out_tag;
-  logic [1:0]  out_type;
-  logic [11:0] out_i;
-  logic [11:0] out_q;
-  logic [2:0]  alarm;
-  logic [7:0]  sent [CYCLES];
-  logic [7:0]  seen [CYCLES];
-  int          failures = 0;
+  logic              clk = 1'b0;
+  logic              rst_n = 1'b0;
+  logic              test_mode = 1'b1;
+  logic              scan_en = 1'b1;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire  [CHAINS-1:0] scan_out;
+  wire               out_valid;
+  wire  [1:0]        out_tag;
+  wire  [1:0]        out_type;
+  wire  [11:0]       out_i;
+  wire  [11:0]       out_q;
+  wire  [2:0]        alarm;
+
+  int                expected [CHAINS];
+  int                measured [CHAINS];
+  int                flops;
+  int                longest;
+  int                cycles;
+  int                seed = 32'h5ca9_0001;
+  int                total;
+  int                failures = 0;
+  logic [CHAINS-1:0] sent [];
+  logic [CHAINS-1:0] seen [];
 
   fbc dut (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
@@ -27,46 +35,83 @@ module fbc_scan_shift_tb;
     .out_valid(out_valid), .out_tag(out_tag), .out_type(out_type), .out_i(out_i), .out_q(out_q), .alarm(alarm)
   );
 
-  // Shift clock at 25 MHz.
+  // 25 MHz shift clock
   always #20 clk = ~clk;
 
-  // SHIFT A RANDOM PATTERN
+  // A chain of n flip-flops shows at cycle t the bit that entered at cycle t - n, and the reset value 0
+  // before that.
+  function automatic bit returns_pattern(int c, int length);
+    for (int t = 0; t < cycles; t++) begin
+      logic bit_in;
+      bit_in = t >= length ? sent[t - length][c] : 1'b0;
+      if (seen[t][c] !== bit_in)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   initial begin
-    repeat (2) @(negedge clk);
+    // EXPECTED LENGTHS
+    longest = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", c), expected[c])) begin
+        $display("SCAN_SHIFT FAIL: no expected length for chain %0d (+length%0d=)", c, c);
+        $finish;
+      end
+      longest = expected[c] > longest ? expected[c] : longest;
+    end
+    if (!$value$plusargs("flops=%d", flops)) begin
+      $display("SCAN_SHIFT FAIL: no flip-flop count (+flops=)");
+      $finish;
+    end
+    cycles = 2 * longest + MARGIN;
+    sent = new[cycles];
+    seen = new[cycles];
+
+    // RESET
+    repeat (4) @(negedge clk);
     rst_n = 1'b1;
-    for (int t = 0; t < CYCLES; t++) begin
+
+    // SHIFT
+    for (int t = 0; t < cycles; t++) begin
       @(negedge clk);
-      sent[t] = 8'($urandom);
-      scan_in = sent[t];
-      @(posedge clk);
-      #15;
       seen[t] = scan_out;
+      sent[t] = CHAINS'($random(seed));
+      scan_in = sent[t];
     end
 
-    // LENGTH OF EACH CHAIN
-    // A chain of n flip-flops returns the bit that entered n edges earlier.
-    for (int c = 0; c < 8; c++) begin
-      int length = -1;
-      for (int n = 1; n <= LONGEST && length < 0; n++) begin
-        bit same = 1'b1;
-        for (int t = n; t < CYCLES; t++) begin
-          if (seen[t - 1][c] !== sent[t - n][c]) begin
-            same = 1'b0;
-            break;
-          end
-        end
-        if (same) length = n;
-      end
-      if (length < 0) begin
-        $display("chain %0d: scan_out does not return the pattern of scan_in (last bits seen %b%b%b%b)", c,
-                 seen[CYCLES - 4][c], seen[CYCLES - 3][c], seen[CYCLES - 2][c], seen[CYCLES - 1][c]);
+    // CHAINS
+    total = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      measured[c] = -1;
+      for (int n = 1; n <= cycles - MARGIN && measured[c] < 0; n++)
+        if (returns_pattern(c, n))
+          measured[c] = n;
+      if (measured[c] < 0) begin
+        $display("chain %0d: pattern not returned within %0d cycles, expected after %0d", c, cycles - MARGIN,
+                 expected[c]);
+        failures++;
+      end else if (measured[c] != expected[c]) begin
+        $display("chain %0d: pattern returned after %0d cycles, expected after %0d", c, measured[c], expected[c]);
         failures++;
       end else begin
-        $display("chain %0d: %0d flip-flops", c, length);
+        $display("chain %0d: pattern returned after %0d cycles, as expected", c, measured[c]);
       end
+      total += measured[c] > 0 ? measured[c] : 0;
     end
-    if (failures == 0) $display("SCAN_SHIFT PASS");
-    else $display("SCAN_SHIFT FAIL: %0d chains", failures);
+
+    // FLIP-FLOP COUNT
+    if (total != flops) begin
+      $display("chains hold %0d flip-flops, the netlist has %0d", total, flops);
+      failures++;
+    end else begin
+      $display("chains hold all %0d flip-flops of the netlist", flops);
+    end
+
+    if (failures == 0)
+      $display("SCAN_SHIFT PASS");
+    else
+      $display("SCAN_SHIFT FAIL: %0d errors", failures);
     $finish;
   end
 endmodule
