@@ -3,9 +3,10 @@ export NUM_CORES
 
 SIGNOFF = signoff run signoff/fbc.toml
 RESULTS = build/flow/results/ihp-sg13g2/fbc/base
+FINAL = build/flow/results/ihp-sg13g2/fbc/eco
 PYTHON ?= python3
 
-.PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish \
+.PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish eco \
         early check-floorplan check-placed reset-x scan-shift clock-tree signoff views clean
 
 all: finish views
@@ -31,6 +32,9 @@ coverage:
 synth floorplan place cts route finish:
 	scripts/flow_stage.sh $@
 
+eco: finish
+	scripts/eco_stage.sh
+
 # PLACED DATABASE CHECKS
 early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb
@@ -43,23 +47,30 @@ check-placed: place
 	DB=$(RESULTS)/3_place.odb openroad -exit -no_splash scripts/check_placed.tcl
 
 # CONTINUOUS INTEGRATION
-test ci: model bench mutants early check-floorplan check-placed
+test ci: model bench coverage mutants early check-floorplan check-placed
 
 # OWN CHECKS
 reset-x:
 	tests/reset_x/run.sh
 
-scan-shift: finish
-	tests/scan_shift/run.sh
+scan-shift: eco
+	DB=$(FINAL)/6_final.odb STITCH_LOG=build/flow/logs/ihp-sg13g2/fbc/base/3_1_place_gp_skip_io.log \
+	  tests/scan_shift/run.sh
 
-clock-tree: finish
-	DB=$(RESULTS)/6_final.odb scripts/check_clock_tree.sh
+clock-tree: eco
+	DB=$(FINAL)/6_final.odb scripts/check_clock_tree.sh
 
 # SIGN-OFF AND HAND-OFF
-signoff: finish reset-x scan-shift clock-tree
-	$(SIGNOFF)
+# Every check runs, and the target fails at the end if any of them did.
+signoff: eco
+	status=0; \
+	tests/reset_x/run.sh || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) clock-tree || status=1; \
+	$(SIGNOFF) || status=1; \
+	exit $$status
 
-views: finish
+views: eco
 	scripts/write_views.sh
 
 clean:

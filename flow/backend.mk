@@ -18,6 +18,10 @@ export FBC_SDC = constraints/fbc.sdc
 # (run route-1), so the margin covers that loss.
 export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
+# Routed wires loaded eight SRAM outputs beyond their 64 fF (up to 87.6 fF in route-1), so repair
+# aims below the Liberty limits.
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
@@ -25,3 +29,7 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 # FINISH
 # Fillers only: the platform default adds decap cells to the fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO
+# Last repair on the routed database (flow/eco.tcl), against its extracted parasitics
+export ECO_HOLD_MARGIN = 0.05

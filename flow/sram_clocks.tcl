@@ -88,6 +88,46 @@ proc fbc_root {net} {
   return ""
 }
 
+proc fbc_distance_um {leaf x y} {
+  lassign [[[fbc_driver $leaf] getInst] getLocation] leaf_x leaf_y
+  return [ord::dbu_to_microns [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
+}
+
+proc fbc_nearest_leaf {names x y} {
+  set block [ord::get_db_block]
+  set best ""
+  foreach name $names {
+    set distance [fbc_distance_um [$block findNet $name] $x $y]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Nets that clock registers directly and descend from the given root
+proc fbc_leaves {root} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![fbc_is_register $inst]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [fbc_driver $net] eq "NULL"} {
+      continue
+    }
+    dict set leaves [$net getName] 1
+  }
+  set found {}
+  foreach name [dict keys $leaves] {
+    if {[fbc_root [[ord::get_db_block] findNet $name]] eq $root} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
 foreach entry $::fbc_sram_clocks {
   lassign $entry macro_name pin net_name
   set macro [$block findInst $macro_name]
@@ -118,9 +158,21 @@ foreach entry $::fbc_sram_clocks {
   if {[dict size $votes] == 0} {
     utl::error FLW 933 "$macro_name/$pin: no register on $net_name found beside its pins."
   }
-  set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  set leaf [$block findNet $leaf_name]
+  # Of those leaves the one nearest the pin, since the registers can lie far from their SRAM.
+  # Beyond 200 um the nearest leaf of the same clock serves instead, because every leaf arrives
+  # within the tree's skew and a long wire at the pin costs more than the lost common path.
   set clock_pin [$macro findITerm $pin]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set leaf_name [fbc_nearest_leaf [dict keys $votes] $pin_x $pin_y]
+  set distance [fbc_distance_um [$block findNet $leaf_name] $pin_x $pin_y]
+  if {$distance > 200.0} {
+    set leaf_name [fbc_nearest_leaf [fbc_leaves $net_name] $pin_x $pin_y]
+    set distance [fbc_distance_um [$block findNet $leaf_name] $pin_x $pin_y]
+  }
+  set leaf [$block findNet $leaf_name]
+  set mine [expr {[dict exists $votes $leaf_name] ? [dict get $votes $leaf_name] : 0}]
 
   # Twin of the leaf buffer
   # The twin drives the pin alone, so the SRAM clock comes a little ahead of the registers on the
@@ -132,7 +184,7 @@ foreach entry $::fbc_sram_clocks {
       utl::error FLW 935 "$macro_name/$pin: leaf $leaf_name and its parent [$parent getName] are both full."
     }
     $clock_pin connect $leaf
-    utl::info FLW 934 "$macro_name/$pin on leaf $leaf_name ([dict get $votes $leaf_name] registers of its own)."
+    utl::info FLW 934 "$macro_name/$pin on leaf $leaf_name, [format %.0f $distance] um away, $mine registers of its own there."
     continue
   }
   set suffix "[string map {. _} $macro_name]_$pin"
@@ -142,8 +194,9 @@ foreach entry $::fbc_sram_clocks {
   [$twin findITerm A] connect $parent
   [$twin findITerm X] connect $twin_net
   $clock_pin connect $twin_net
-  lassign [$leaf_buffer getLocation] x y
-  $twin setLocation $x $y
+  set step [ord::microns_to_dbu 8.0]
+  set below [expr {$pin_y - [[$macro getBBox] yMin] < [[$macro getBBox] yMax] - $pin_y}]
+  $twin setLocation $pin_x [expr {$below ? [[$macro getBBox] yMin] - $step : [[$macro getBBox] yMax] + $step}]
   $twin setPlacementStatus PLACED
-  utl::info FLW 936 "$macro_name/$pin on a twin of [$leaf_buffer getName] ([dict get $votes $leaf_name] registers of its own on $leaf_name)."
+  utl::info FLW 936 "$macro_name/$pin on a twin of [$leaf_buffer getName], [format %.0f $distance] um away, $mine registers of its own on its leaf."
 }
