@@ -25,7 +25,7 @@ outputs_floorplan="2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapce
 outputs_place="3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc"
 outputs_cts="4_1_cts.odb 4_cts.odb 4_cts.sdc"
 outputs_route="5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc"
-outputs_finish="6_1_fill.odb 6_final.odb 6_final.gds 6_final.v 6_final.sdc"
+outputs_finish="6_1_fill.odb 6_1_fill.sdc log:6_report.log 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc 6_1_merged.gds 6_final.gds"
 
 # Keep every earlier stage whose inputs are unchanged.
 chain=""
@@ -36,7 +36,11 @@ for step in synth floorplan place cts route finish; do
   if [ -f "$stamps/$step" ] && [ "$(cat "$stamps/$step")" = "$now" ]; then
     eval outputs=\$outputs_$step
     for file in $outputs; do
-      [ -e "$results/$file" ] && touch "$results/$file"
+      case $file in
+        log:*) path=$work/logs/ihp-sg13g2/fbc/base/${file#log:} ;;
+        *) path=$results/$file ;;
+      esac
+      [ -e "$path" ] && touch "$path"
     done
   else
     break

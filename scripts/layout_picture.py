@@ -1,4 +1,4 @@
-# Usage: klayout -zz -r scripts/layout_picture.py -rd layout=FILE.def -rd picture=FILE.png
+# Usage: klayout -zz -r scripts/layout_picture.py -rd layout=FILE.def -rd picture=FILE.png [-rd routed=1]
 import os
 import pya
 
@@ -23,8 +23,12 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.add_missing_layers()
 
-# OUTLINES AND TOP STRAPS ONLY
-shown = {"OUTLINE": "#3060c0", "TopMetal1": "#c04040"}
+# OUTLINES AND TOP STRAPS, OR THE UPPER ROUTING LAYERS
+# Fill cells cover the whole core of a routed layout, so its picture leaves the outlines out.
+if globals().get("routed") == "1":
+    shown = {"Metal3": "#d0d060", "Metal4": "#40a040", "Metal5": "#3060c0", "TopMetal1": "#c04040"}
+else:
+    shown = {"OUTLINE": "#3060c0", "TopMetal1": "#c04040"}
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()

@@ -19,10 +19,24 @@ read_db $results/6_final.odb
 # FUNCTIONAL CONSTRAINTS WITH THE BUILT TREE
 set ::env(MODE) func
 set ::clock_tree_built 1
-read_sdc constraints/fbc.sdc
+
+# The views leave out the board drivers, since write_timing_model would count the clock port's
+# driver into every arc.
+set constraints [open constraints/fbc.sdc]
+set text [read $constraints]
+close $constraints
+set filtered [open $views/fbc_views.sdc w]
+puts $filtered [regsub -all -line {^set_driving_cell .*$} $text {}]
+close $filtered
+read_sdc $views/fbc_views.sdc
 
 # PARASITICS
+# The kit's rules hold one nominal corner, so the slow and fast views scale the extracted
+# capacitance by the spread that sign-off's extraction uses for this kit.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set capacitance [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+adjust_rc -res_factor 1.0 -cc_factor $capacitance -gndc_factor $capacitance
 write_spef $views/fbc_$corner.spef
 
 # TIMING MODEL
