@@ -3,7 +3,7 @@ export NUM_CORES
 
 SIGNOFF = signoff run signoff/fbc.toml
 RESULTS = build/flow/results/ihp-sg13g2/fbc/base
-FINAL = build/flow/results/ihp-sg13g2/fbc/eco
+FINAL = build/flow/results/ihp-sg13g2/fbc/base
 PYTHON ?= python3
 
 .PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish eco \
@@ -32,6 +32,8 @@ coverage:
 synth floorplan place cts route finish:
 	scripts/flow_stage.sh $@
 
+# The ECO stage is not part of make signoff yet: its variant has passed only the timing and
+# routing checks (run eco-2).
 eco: finish
 	scripts/eco_stage.sh
 
@@ -53,24 +55,25 @@ test ci: model bench coverage mutants early check-floorplan check-placed
 reset-x:
 	tests/reset_x/run.sh
 
-scan-shift: eco
+scan-shift: finish
 	DB=$(FINAL)/6_final.odb STITCH_LOG=build/flow/logs/ihp-sg13g2/fbc/base/3_1_place_gp_skip_io.log \
 	  tests/scan_shift/run.sh
 
-clock-tree: eco
+clock-tree: finish
 	DB=$(FINAL)/6_final.odb scripts/check_clock_tree.sh
 
 # SIGN-OFF AND HAND-OFF
-# Every check runs, and the target fails at the end if any of them did.
-signoff: eco
+# Every check runs, and the target fails at the end if any of them did. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+signoff: finish
 	status=0; \
 	tests/reset_x/run.sh || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) clock-tree || status=1; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-views: eco
+views: finish
 	scripts/write_views.sh
 
 clean:

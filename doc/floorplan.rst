@@ -79,8 +79,9 @@ The grid has Metal1 rails and vertical TopMetal1 straps, with the block's supply
 Horizontal Metal5 straps cross each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). In the
 core the rails take via stacks straight from TopMetal1, because the grid generator cannot feed Metal1
 rails through horizontal Metal5 straps there (PDN-0179), so the plan's core Metal5 straps are left out.
-TopMetal2 is left to the top level. The static drop limit is 3% on each rail; it has not been measured
-yet.
+TopMetal2 is left to the top level. The static drop limit is 3% on each rail. Sign-off measured 0.05%
+on VDD and 0.06% on VSS on run ``route-2``, fed over the block pins on TopMetal1, so the top level's grid
+and pads take nearly all of the budget.
 
 Signals route on Metal2 to Metal5; Metal1 carries only the cells' own wiring and the rails.
 
@@ -92,10 +93,24 @@ clock gate (``sg13g2_slgcp_1``), open while it folds a sample or computes, with 
 input. The spectrum banks hang on the gated clock. The other SRAM clock pins sit on the leaves of their
 own launching registers.
 
-The tree is to run from the south-east corner up into the central band and west to the lanes, with the
-refresh branch near the east end. The target is 2.4 ns of insertion delay and 0.5 ns of skew at the slow
-corner, against limits of 2.7 and 0.6 ns, and the port registers within 0.3 ns of the mean arrival. The
-tree has not been built yet.
+The tree is built by the flow's tree builder from the clock pin at the south-east corner, with
+``sg13g2_buf_16`` every 300 um on the trunk and leaf clusters of at most eight sinks (the Liberty fanout
+limit). The refresh engine's registers get their own tree below the clock gate. The SRAM clock pins are
+taken off their nets before the tree is built, because the tree builder would give them a macro tree of
+their own and delay it to the registers' latency. After the tree is built, each SRAM clock pin goes on
+a twin of the leaf buffer nearest the pin among the leaves of its own registers (the capture registers
+of the history's read port, the launching registers elsewhere), or of the nearest leaf of the same
+clock where those lie over 200 um away. The twin is placed at the pin and drives it alone, so the SRAM
+clock comes slightly ahead of the registers on that leaf, which helps the SRAM input hold (review
+finding B2) and the read data (O7). The ECO stage moves ``B_CLK`` one level higher where its leaf buffer
+had no room for a twin.
+
+The targets are 2.4 ns of insertion delay and 0.5 ns of skew at the slow corner, against limits of
+2.7 and 0.6 ns, and the port registers within 0.3 ns of the mean arrival. ``make clock-tree`` measures
+them on the routed layout at every corner and mode (runs/route-second.rst).
+
+The plan's own trunk on Metal5 and Metal4 at double width and spacing was not built. The tree builder's
+trunk meets the insertion and skew targets with room, so it was left as the builder draws it.
 
 Budgets
 -------

@@ -42,6 +42,12 @@ foreach net [$block getNets] {
   }
 }
 
+# REPAIR
+# Nets edited before the incremental global routing starts keep their old guides, so the clock
+# move comes after it.
+remove_fillers
+global_route -start_incremental
+
 # HISTORY READ CLOCK
 # The tree hung B_CLK straight on a leaf whose parent was full, and on the routed layout (route-2)
 # it came 0.03 ns after the earliest capture register at the slow corner. A twin of the leaf's
@@ -89,9 +95,6 @@ if {$leaf_buffer ne "NULL" && [string match sg13g2_buf_* [[$leaf_buffer getMaste
   utl::info FLW 945 "B_CLK moved from [$leaf_buffer getName] to a twin of [$parent_buffer getName]."
 }
 
-# REPAIR
-remove_fillers
-global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -139,6 +142,20 @@ if {$touched > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+  # UNROUTED NETS
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    utl::error FLW 946 "[llength $unrouted] nets have no wire after routing: [lrange $unrouted 0 9]"
+  }
 }
 
 # FILL AND SUPPLIES
