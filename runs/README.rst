@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow on the whole design. WNS and TNS are setup at the slow corner in the
 ``func`` mode from ``scripts/placed_timing.tcl`` (placement parasitics, ideal clocks), after the clock
-tree with propagated clocks, and for route-1 the flow's own report after routing.
+tree with propagated clocks, for route-1 the flow's own report after routing, and for route-2 the
+worst of ``signoff`` over both modes and all corners.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +75,46 @@ tree with propagated clocks, and for route-1 the flow's own report after routing
      - 0 (router)
      - 2.75 mm2 of instances with fill
 
+   * - cts-2
+     - e31e71e
+     - clock tree with SRAM clocks on leaf twins, four steps on place-3
+     - +0.109
+     - 0
+     - +0.213 slow, +0.014 fast
+     - none
+     - none
+     - insertion 1.76 to 2.45 ns (placement parasitics)
+
+   * - route-2
+     - e31e71e
+     - synthesis to GDS, ``make signoff``
+     - +0.029
+     - 0
+     - +0.023 fast
+     - 0
+     - deck not finished
+     - 2062.0 x 1381.4 um die, 53.2% starting utilization
+
+   * - eco-1
+     - e31e71e
+     - ECO stage on route-2, all nets rerouted
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - the moved ``B_CLK`` net left unrouted; stopped
+
+   * - eco-2
+     - e31e71e
+     - ECO stage on route-2, all nets rerouted, ``signoff --only timing,routing``
+     - +0.138
+     - 0
+     - +0.025 fast
+     - none
+     - 0 (router)
+     - 5 buffers and 1 hold buffer added; ``B_CLK`` 0.155 ns ahead of its captures
+
 Records:
 
 - first-synthesis.rst: the cell count and the choice of four lanes
@@ -81,3 +122,6 @@ Records:
 - mutants.rst: the survivors and the tests that caught them
 - clock-tree-first.rst: the stock tree, its insertion delay and the late ``B_CLK`` of the history
 - route-first.rst: the first routed layout, its hold, slew, fanout and drop misses
+- clock-tree-second.rst: the tree of cts-2 and how its SRAM clock pins were placed
+- route-second.rst: the first full pass of the frozen RTL, its ECO stage and the sign-off run
+- rtl-freeze.rst: the freeze, its last RTL changes and the outline
