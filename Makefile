@@ -3,13 +3,13 @@ export NUM_CORES
 
 SIGNOFF = signoff run signoff/fbc.toml
 RESULTS = build/flow/results/ihp-sg13g2/fbc/base
-FINAL = build/flow/results/ihp-sg13g2/fbc/base
+FINAL = build/flow/results/ihp-sg13g2/fbc/eco
 PYTHON ?= python3
 
 .PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish eco \
         early check-floorplan check-placed reset-x scan-shift clock-tree signoff views clean
 
-all: finish views
+all: eco views
 
 # MODEL AND CASES
 model:
@@ -32,8 +32,8 @@ coverage:
 synth floorplan place cts route finish:
 	scripts/flow_stage.sh $@
 
-# The ECO stage is not part of make signoff yet: its variant has passed only the timing and
-# routing checks (run eco-2).
+# The ECO variant is the signed layout: it repairs the routed database, reroutes it and streams
+# the GDS again.
 eco: finish
 	scripts/eco_stage.sh
 
@@ -55,17 +55,17 @@ test ci: model bench coverage mutants early check-floorplan check-placed
 reset-x:
 	tests/reset_x/run.sh
 
-scan-shift: finish
+scan-shift: eco
 	DB=$(FINAL)/6_final.odb STITCH_LOG=build/flow/logs/ihp-sg13g2/fbc/base/3_1_place_gp_skip_io.log \
 	  tests/scan_shift/run.sh
 
-clock-tree: finish
+clock-tree: eco
 	DB=$(FINAL)/6_final.odb scripts/check_clock_tree.sh
 
 # SIGN-OFF AND HAND-OFF
 # Every check runs, and the target fails at the end if any of them did. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.
-signoff: finish
+signoff: eco
 	status=0; \
 	tests/reset_x/run.sh || status=1; \
 	$(MAKE) scan-shift || status=1; \
@@ -73,8 +73,8 @@ signoff: finish
 	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-views: finish
-	scripts/write_views.sh
+views: eco
+	FINAL=$(FINAL) scripts/write_views.sh
 
 clean:
 	rm -rf build/flow build/signoff

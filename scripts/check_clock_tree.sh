@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-export DB=${DB:-build/flow/results/ihp-sg13g2/fbc/base/6_final.odb}
+export DB=${DB:-build/flow/results/ihp-sg13g2/fbc/eco/6_final.odb}
 export OUT=${OUT:-build/clock_check/run}
 corners="slow fast typ"
 modes="func shift"

@@ -40,7 +40,7 @@ if {$corner ni {slow fast typ} || $mode ni {func shift}} {
   give_up "CORNER must be slow, fast or typ and MODE func or shift"
 }
 set label $corner/$mode
-set database [setting DB build/flow/results/ihp-sg13g2/fbc/base/6_final.odb]
+set database [setting DB build/flow/results/ihp-sg13g2/fbc/eco/6_final.odb]
 set out [setting OUT build/clock_check]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

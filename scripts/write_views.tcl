@@ -3,7 +3,8 @@
 # clock-to-output delays.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set results build/flow/results/ihp-sg13g2/fbc/base
+set results build/flow/results/ihp-sg13g2/fbc/eco
+if {[info exists ::env(FINAL)]} { set results $::env(FINAL) }
 set views $::env(VIEWS)
 set corner $::env(CORNER)
 set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]

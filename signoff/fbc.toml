@@ -1,10 +1,15 @@
 include = "signoff/fbc.limits.toml"
 design = "design.json"
 
+# The signed layout is the ECO variant of the routed database (make eco); -D variant=base judges the
+# flow's own finish.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/fbc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/fbc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/fbc/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/fbc/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/fbc/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -8,7 +8,7 @@ fail() {
 }
 
 out=${OUT:-build/scan_shift}
-results=build/flow/results/ihp-sg13g2/fbc/base
+results=build/flow/results/ihp-sg13g2/fbc/eco
 db=${DB:-$results/6_final.odb}
 netlist=${NETLIST:-$results/6_final.v}
 mkdir -p $out
