@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow on the whole design. WNS and TNS are setup at the slow corner in the
 ``func`` mode from ``scripts/placed_timing.tcl`` (placement parasitics, ideal clocks), after the clock
-tree with propagated clocks, for route-1 the flow's own report after routing, and for route-2 the
-worst of ``signoff`` over both modes and all corners.
+tree with propagated clocks, for route-1 the flow's own report after routing, and for route-2 and
+eco-2 the worst of ``signoff`` over both modes and all corners.
 
 .. list-table::
    :header-rows: 1
@@ -107,13 +107,13 @@ worst of ``signoff`` over both modes and all corners.
 
    * - eco-2
      - e31e71e
-     - ECO stage on route-2, all nets rerouted, ``signoff --only timing,routing``
+     - ECO stage on route-2, all nets rerouted; whole ``make signoff``: SIGNOFF PASS
      - +0.138
      - 0
      - +0.025 fast
      - none
-     - 0 (router)
-     - 5 buffers and 1 hold buffer added; ``B_CLK`` 0.155 ns ahead of its captures
+     - 0 (deck with extra rules)
+     - 5 buffers and 1 hold buffer added; ``B_CLK`` 0.155 ns ahead of its captures; 75.1 mW
 
 Records:
 
@@ -123,5 +123,7 @@ Records:
 - clock-tree-first.rst: the stock tree, its insertion delay and the late ``B_CLK`` of the history
 - route-first.rst: the first routed layout, its hold, slew, fanout and drop misses
 - clock-tree-second.rst: the tree of cts-2 and how its SRAM clock pins were placed
-- route-second.rst: the first full pass of the frozen RTL, its ECO stage and the sign-off run
+- route-second.rst: the first full pass of the frozen RTL, its ECO stage and both sign-off runs
+- signoff-eco-2.txt: the log of ``make signoff`` on eco-2, the signed layout
+- signoff.csv: the main figures of that run, written by ``signoff run signoff/fbc.toml --record``
 - rtl-freeze.rst: the freeze, its last RTL changes and the outline

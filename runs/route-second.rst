@@ -3,9 +3,9 @@ Second routed layout
 
 Run route-2 is the first full pass of the frozen RTL (commit e31e71e) through the flow: synthesis,
 floorplan, placement with the chains kept on one clock net each, the cts-2 clock tree, global and
-detailed routing, fill and GDS (``make finish``, 8 threads), and ``make signoff`` judged that layout (the
-base variant). The ECO stage (``make eco``, variant ``eco``) ran twice on it beside the sign-off run and
-is not part of ``make signoff`` yet.
+detailed routing, fill and GDS (``make finish``, 8 threads). ``make signoff`` judged that layout (the
+base variant) first; the ECO stage (``make eco``, variant ``eco``) then ran twice on it, and its second
+run, eco-2, is the signed layout: ``make signoff`` now runs the ECO stage and judges its variant.
 
 Flow figures
 ------------
@@ -117,18 +117,74 @@ violations in 22 minutes, and on its layout:
      - 1.862 and 0.310 ns
      - 1.869 and 0.309 ns
 
-Sign-off's other checks (function on the final netlist, equivalence, crossings, layout, DRC, LVS,
-antennas, power, drop) have not run on eco-2, so ``make signoff`` still judges the base variant. Each
-plain run of the stage costs a full detailed route (about 25 minutes on 8 threads).
+Each plain run of the stage costs a full detailed route (about 25 minutes on 8 threads).
 
-Sign-off run
-------------
+Sign-off run on route-2
+-----------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` on route-2 ran the four-state reset check (pass), the scan shift
 simulation (pass), the clock-tree check (fails on ``B_CLK`` alone, as above) and then ``signoff run``.
 These checks of ``signoff`` passed: lock, design, bench, coverage, size, structure, crossings,
 placement, antenna, equiv, grid, macros, parasitics, slack, mutants, corners, constrained, clocks,
 exceptions, sdc, gatesim, power, routing, ir (0.05% on VDD, 0.06% on VSS) and lvs. Electrical stayed
-open on the one slew item. The DRC deck had run for 115 minutes, slowed by the ECO runs beside it, and
-had not finished when this record was committed, so DRC and the record file are not judged on route-2.
-On route-1 the same deck passed in 82 minutes.
+open on the one slew item. The DRC deck had run for 115 minutes, with the ECO runs beside it, and had
+not finished when the run was stopped, so DRC and the record file were not judged on route-2. On
+route-1 the same deck passed in 82 minutes; on eco-2 it took 3 h 3 min (next section).
+
+Sign-off run on eco-2
+---------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on eco-2 (commit 6bb6ac8, pending list empty) reused every flow
+stage and the ECO stage, since their inputs hashed as before, and then ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset (``make reset-x``)
+     - pass
+   * - scan shift (``make scan-shift``)
+     - pass: chains of 851, 852, 851, 852, 851, 852, 825 and 826 return the pattern; 6,760 flip-flops
+   * - clock tree (``make clock-tree``), worst over corners and modes
+     - pass: insertion 1.862 ns, skew 0.310 ns, port register 0.156 ns from the mean, ``B_CLK``
+       0.155 ns (slow), 0.070 ns (fast) and 0.100 ns (typical) ahead of its earliest capture register
+   * - ``signoff run signoff/fbc.toml --record``
+     - **SIGNOFF PASS**: 29 checks passed; frozen, rebuilt, levels, faults and record not applicable
+
+Figures of ``signoff`` on eco-2 (runs/signoff.csv, log in runs/signoff-eco-2.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, worst
+     - +0.138 ns, func, slow: ``u_sched.grp_tag[0]`` to ``u_tap_read.flip_point[50]``
+   * - hold, worst
+     - +0.025 ns, shift, fast: ``u_refresh.spa_addr[7]`` to ``u_spectrum_a`` ``A_ADDR[7]``
+   * - slew, capacitance, fanout
+     - no pin over; worst slew ``u_pattern`` ``A_DIN[2]`` 0.566 ns against 0.595 ns (slow)
+   * - DRC
+     - 0 markers over 862 KLayout rules, the main deck and the kit's extra rules; the SRAMs are black boxes;
+       density not checked
+   * - LVS, antennas, routing
+     - pass
+   * - IR drop
+     - 0.048% VDD, 0.057% VSS (static, ideal supplies at the TopMetal1 pins)
+   * - power
+     - 75.1 mW on the bench run ``workload``, func, typical corner (clock 28.0 mW)
+   * - areas
+     - die 2.849 mm2, core 2.771 mm2, cells 1.259 mm2; 3.82 m of wire
+
+The DRC deck took 10,953 s. Its extra rules run as six KLayout jobs of one thread each; the one that
+holds the latch-up rules LU.c and LU.c1 alone took 10,297 s on eco-2, against 1,874 s on route-1's
+GDS, and the one with the front-end extra rules 8,406 s against about 4,400 s. Route-1 was filled with
+the platform's fill list, which includes decap cells, and route-2 and eco-2 with ``sg13g2_fill_1`` and
+``sg13g2_fill_2`` alone; whether the fill is the cause was not tested.
+
+To have a complete verdict in case the deck did not end in time, ``signoff run`` also ran a second
+time beside it on the same layout from a configuration that includes signoff/fbc.toml and sets
+``decks.extra_rules = false`` (as a release of over 10,000 cells runs the deck). It ended SIGNOFF PASS
+with the same figures in 1,415 s of DRC; it is not the recorded run, and runs/signoff.csv was rewritten
+by the full run when it ended.
