@@ -188,3 +188,8 @@ time beside it on the same layout from a configuration that includes signoff/fbc
 ``decks.extra_rules = false`` (as a release of over 10,000 cells runs the deck). It ended SIGNOFF PASS
 with the same figures in 1,415 s of DRC; it is not the recorded run, and runs/signoff.csv was rewritten
 by the full run when it ended.
+
+At commit dae5f1d, ``signoff run signoff/fbc.toml --release`` (its own output folder, not recorded) ran
+on eco-2 and ended SIGNOFF PASS: 30 checks passed, record among them (every figure within 2% of
+runs/signoff.csv); as a release of over 10,000 cells, it left the extra DRC rules out, and the deck
+took 1,422 s.
