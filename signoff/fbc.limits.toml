@@ -62,3 +62,8 @@ max = 4
 [[goal]]
 figure = "bench_max_refresh_cycles"
 max = 8000
+
+# Outline at RTL freeze: 53% starting utilization, near 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 2849000
