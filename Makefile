@@ -49,6 +49,8 @@ check-placed: place
 	DB=$(RESULTS)/3_place.odb openroad -exit -no_splash scripts/check_placed.tcl
 
 # CONTINUOUS INTEGRATION
+# The function checks and the flow to placement run side by side (make -j4 ci): the flow takes
+# NUM_CORES threads and each sign-off check one job of its own.
 test ci: model bench coverage mutants early check-floorplan check-placed
 
 # OWN CHECKS

@@ -25,10 +25,11 @@ export SLEW_MARGIN = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
 
 # FINISH
-# Fillers only: the platform default adds decap cells to the fill.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The platform's fill puts decap cells wherever they fit and fill cells in the rest. Placed after
+# detailed routing, they passed the kit's DRC deck on route-1.
 
 # ECO
 # Last repair on the routed database (flow/eco.tcl), against its extracted parasitics

@@ -34,9 +34,10 @@ export SYNTH_HIERARCHICAL = 0
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 10
+# The outline is frozen at the one that 53% starting utilization and 1.5:1 gave route-2, so that no
+# change of synthesis or scan can move it.
+export DIE_AREA = 0 0 2062.045 1381.430
+export CORE_AREA = 10.08 11.34 2052.00 1368.36
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export PRE_FLOORPLAN_TCL = flow/scan_replace.tcl

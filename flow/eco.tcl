@@ -42,64 +42,48 @@ foreach net [$block getNets] {
   }
 }
 
+# SIGN-OFF LIMITS
+# The stage repairs only a layout that breaks a limit, so a clean one passes through with its wires.
+# Antenna diodes count as loads for the resizer but not for the fanout limit, so fanout is counted
+# here without them.
+proc fanout_over {limit} {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      lappend over [$net getName]
+    }
+  }
+  return $over
+}
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set fanout_misses [llength [fanout_over 8]]
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+utl::info FLW 947 "Routed layout: $slew_misses slew, $cap_misses capacitance, $fanout_misses fanout misses, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns."
+set repair [expr {$slew_misses + $cap_misses + $fanout_misses > 0 || $setup < 0.0 || $hold < 0.0}]
+
 # REPAIR
-# Nets edited before the incremental global routing starts keep their old guides, so the clock
-# move comes after it.
-remove_fillers
-global_route -start_incremental
-
-# HISTORY READ CLOCK
-# The tree hung B_CLK straight on a leaf whose parent was full, and on the routed layout (route-2)
-# it came 0.03 ns after the earliest capture register at the slow corner. A twin of the leaf's
-# parent buffer, fed one level higher and placed at the pin, brings it one stage earlier.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
+# Nets edited before the incremental global routing starts keep their old guides, so edits come
+# after it.
+if {$repair} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  check_placement
 }
-proc sinks_of {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-set read_macro [$block findInst u_history.u_macro]
-set read_clock [$read_macro findITerm B_CLK]
-set leaf_buffer [driver_of [$read_clock getNet]]
-if {$leaf_buffer ne "NULL" && [string match sg13g2_buf_* [[$leaf_buffer getMaster] getName]]} {
-  set parent_net [[$leaf_buffer findITerm A] getNet]
-  set parent_buffer [driver_of $parent_net]
-  if {$parent_buffer eq "NULL" || ![string match sg13g2_buf_* [[$parent_buffer getMaster] getName]]} {
-    utl::error FLW 943 "B_CLK: the leaf [$leaf_buffer getName] has no buffer above it."
-  }
-  set feed [[$parent_buffer findITerm A] getNet]
-  if {[sinks_of $feed] >= 8} {
-    utl::error FLW 944 "B_CLK: [$feed getName] already drives 8 pins."
-  }
-  set twin [odb::dbInst_create $block [$parent_buffer getMaster] clkbuf_sram_u_history_u_macro_B_CLK]
-  set twin_net [odb::dbNet_create $block clknet_sram_u_history_u_macro_B_CLK]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect $feed
-  [$twin findITerm X] connect $twin_net
-  $read_clock disconnect
-  $read_clock connect $twin_net
-  set pin_box [$read_clock getBBox]
-  $twin setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[[$read_macro getBBox] yMin] - [ord::microns_to_dbu 8.0]}]
-  $twin setPlacementStatus PLACED
-  utl::info FLW 945 "B_CLK moved from [$leaf_buffer getName] to a twin of [$parent_buffer getName]."
-}
-
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0.02 -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-detailed_placement
-check_placement
 
 # TOUCHED NETS
 set touched 0
@@ -159,7 +143,9 @@ if {$touched > 0} {
 }
 
 # FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
+if {$repair} {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement
 

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set ::fbc_sram_twins {}
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin goes on the leaf that clocks most of its own registers: the capture
@@ -88,6 +89,14 @@ proc fbc_root {net} {
   return ""
 }
 
+proc fbc_buffer_above {net name} {
+  set driver [fbc_driver $net]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 935 "$name: no clock buffer drives [$net getName]."
+  }
+  return [$driver getInst]
+}
+
 proc fbc_distance_um {leaf x y} {
   lassign [[[fbc_driver $leaf] getInst] getLocation] leaf_x leaf_y
   return [ord::dbu_to_microns [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
@@ -143,8 +152,7 @@ foreach entry $::fbc_sram_clocks {
   set votes {}
   foreach search $searches {
     lassign $search side direction depth
-    set registers [fbc_registers_near [fbc_port_pins $macro $side $direction] $direction $depth]
-    foreach register $registers {
+    foreach register [fbc_registers_near [fbc_port_pins $macro $side $direction] $direction $depth] {
       set leaf [[$register findITerm CLK] getNet]
       if {[fbc_driver $leaf] eq "NULL" || [fbc_root $leaf] ne $net_name} {
         continue
@@ -176,27 +184,87 @@ foreach entry $::fbc_sram_clocks {
 
   # Twin of the leaf buffer
   # The twin drives the pin alone, so the SRAM clock comes a little ahead of the registers on the
-  # leaf, which helps the SRAM input hold and the read data and costs only SRAM input setup.
-  set leaf_buffer [[fbc_driver $leaf] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  if {[fbc_sinks $parent] >= 8} {
-    if {[fbc_sinks $leaf] >= 8} {
-      utl::error FLW 935 "$macro_name/$pin: leaf $leaf_name and its parent [$parent getName] are both full."
-    }
-    $clock_pin connect $leaf
-    utl::info FLW 934 "$macro_name/$pin on leaf $leaf_name, [format %.0f $distance] um away, $mine registers of its own there."
-    continue
+  # leaf, which helps the SRAM input hold and the read data and costs only SRAM input setup. Where
+  # the leaf's parent already drives eight pins, the twin copies the parent buffer one level up.
+  set template [[fbc_driver $leaf] getInst]
+  set feed [[$template findITerm A] getNet]
+  while {[fbc_sinks $feed] >= 8} {
+    set template [fbc_buffer_above $feed "$macro_name/$pin"]
+    set feed [[$template findITerm A] getNet]
   }
   set suffix "[string map {. _} $macro_name]_$pin"
-  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$suffix"]
+  set twin [odb::dbInst_create $block [$template getMaster] "clkbuf_sram_$suffix"]
   set twin_net [odb::dbNet_create $block "clknet_sram_$suffix"]
   $twin_net setSigType CLOCK
-  [$twin findITerm A] connect $parent
+  [$twin findITerm A] connect $feed
   [$twin findITerm X] connect $twin_net
   $clock_pin connect $twin_net
   set step [ord::microns_to_dbu 8.0]
   set below [expr {$pin_y - [[$macro getBBox] yMin] < [[$macro getBBox] yMax] - $pin_y}]
   $twin setLocation $pin_x [expr {$below ? [[$macro getBBox] yMin] - $step : [[$macro getBBox] yMax] + $step}]
   $twin setPlacementStatus PLACED
-  utl::info FLW 936 "$macro_name/$pin on a twin of [$leaf_buffer getName], [format %.0f $distance] um away, $mine registers of its own on its leaf."
+
+  # Registers that capture the read data
+  set captures {}
+  foreach register [fbc_registers_near [fbc_port_pins $macro $port out] out 2] {
+    if {[fbc_root [[$register findITerm CLK] getNet]] eq $net_name} {
+      lappend captures [$register getName]
+    }
+  }
+  if {[llength $captures] > 0} {
+    dict set ::fbc_sram_twins "$macro_name/$pin" [list $twin $captures]
+  }
+  utl::info FLW 936 "$macro_name/$pin on a twin of [$template getName], [format %.0f $distance] um away, $mine registers of its own on its leaf."
+}
+
+# ARRIVAL AGAINST THE REGISTERS
+# Every SRAM clock pin must arrive no later than the earliest register that captures its read data.
+# The placement estimate read 0.03 ns early where the routed layout was late (route-2), so a pin within
+# 0.05 ns of its earliest register is fed one level higher.
+set ::clock_tree_built 1
+source $::env(FBC_SDC)
+set guard 0.05
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set late {}
+  dict for {name entry} $::fbc_sram_twins {
+    lassign $entry twin captures
+    set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+    set earliest ""
+    foreach register $captures {
+      set time [get_property [sta::find_pin $register/CLK] arrival_max_rise]
+      if {![string is double -strict $time]} {
+        utl::error FLW 940 "$register/CLK has no clock arrival."
+      }
+      if {$earliest eq "" || $time < $earliest} {
+        set earliest $time
+      }
+    }
+    if {![string is double -strict $arrival]} {
+      utl::error FLW 940 "$name has no clock arrival."
+    }
+    utl::info FLW 937 "$name at [format %.3f $arrival] ns, earliest of [llength $captures] capture registers at [format %.3f $earliest] ns."
+    if {$arrival > $earliest - $guard} {
+      lappend late $name
+    }
+  }
+  if {[llength $late] == 0} {
+    break
+  }
+  foreach name $late {
+    set twin [lindex [dict get $::fbc_sram_twins $name] 0]
+    set feed [[$twin findITerm A] getNet]
+    set template [fbc_buffer_above $feed $name]
+    set upper [[$template findITerm A] getNet]
+    while {[fbc_sinks $upper] >= 8} {
+      set template [fbc_buffer_above $upper $name]
+      set upper [[$template findITerm A] getNet]
+    }
+    [$twin findITerm A] disconnect
+    [$twin findITerm A] connect $upper
+    utl::info FLW 938 "$name late, its twin now fed beside [$template getName]."
+  }
+}
+if {[llength $late] > 0} {
+  utl::warn FLW 939 "SRAM clock pins still late after three rounds: $late"
 }

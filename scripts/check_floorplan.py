@@ -31,7 +31,7 @@ MACRO_MASTERS = {
     "u_spectrum_a": "RM_IHPSG13_1P_256x32_c2_bm_bist",
 }
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-SETTINGS = ["CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+SETTINGS = ["DIE_AREA", "CORE_AREA", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
             "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "PLACE_DENSITY"]
 
 misses = []
@@ -119,10 +119,13 @@ def overlap(a, b):
 
 # UTILIZATION AND OUTLINE
 def check_outline(settings, floorplan):
-    check(abs(float(settings["CORE_UTILIZATION"]) - UTILIZATION_PCT) < 1e-6,
-          "CORE_UTILIZATION is %s, target %.0f" % (settings["CORE_UTILIZATION"], UTILIZATION_PCT))
     _, block = load(floorplan)
+    die = box_um(block, block.getDieArea())
     core = box_um(block, block.getCoreArea())
+    for name, box in (("DIE_AREA", die), ("CORE_AREA", core)):
+        wanted = [float(value) for value in settings[name].split()]
+        check(len(wanted) == 4 and all(abs(a - b) < 0.001 for a, b in zip(wanted, box)),
+              "%s %s, database %s" % (name, settings[name], " ".join("%.3f" % value for value in box)))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(inst_area(block, inst) for inst in block.getInsts())
     utilization = 100.0 * used / core_area
