@@ -67,8 +67,8 @@ proc fanout_over {limit} {
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 set fanout_misses [llength [fanout_over 8]]
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
 utl::info FLW 947 "Routed layout: $slew_misses slew, $cap_misses capacitance, $fanout_misses fanout misses, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns."
 set repair [expr {$slew_misses + $cap_misses + $fanout_misses > 0 || $setup < 0.0 || $hold < 0.0}]
 
