@@ -7,7 +7,7 @@ FINAL = build/flow/results/ihp-sg13g2/fbc/eco
 PYTHON ?= python3
 
 .PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish eco \
-        early check-floorplan check-placed reset-x scan-shift clock-tree signoff views clean
+        early check-floorplan check-placed reset-x scan-shift clock-tree signoff views check-views clean
 
 all: eco views
 
@@ -77,6 +77,9 @@ signoff: eco
 
 views: eco
 	FINAL=$(FINAL) scripts/write_views.sh
+
+check-views: views
+	FINAL=$(FINAL) VIEWS=build/views PYTHON=$(PYTHON) tests/views/run.sh
 
 clean:
 	rm -rf build/flow build/signoff
