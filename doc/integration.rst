@@ -1,45 +1,239 @@
 Integration notes
 =================
 
-These notes are for the owner of the chip's top level. The block is hardened flat and handed over as a
-GDS with its abstract, timing models and the netlist with its constraints. The views come from
-``make views`` once the layout is routed; the present state of the flow is in the README.
+The block is hardened flat and handed to the chip's top level as a hard macro of 2062.05 x 1381.43 um
+with its six SRAMs inside. Its ports, registers and link words are in the Barnaul-FBC interface
+description. These notes give what the top needs to place, connect and time it.
 
-Connections
------------
+Every figure below comes from the signed layout, run eco-2 (commit dae5f1d), and names that run. The
+layout is being rebuilt, so the figures will move. This command prints the clock, port, strap, pin and
+chain figures again from any routed database (DB, default the ECO variant's ``6_final.odb``), on two
+threads and without writing into the flow's folders::
 
-- ``clk`` comes from the chip's 120 MHz clock and enters at the south-east corner of the block. The
-  block's insertion delay is to stay at or below 2.7 ns, with at most 0.6 ns of skew, so that the top can
-  balance it against the channelizer and the transmit path.
-- ``rst_n`` may be asserted at any time, asynchronously, for at least two cycles of ``clk``. The block
-  releases its reset through its own two-stage synchroniser and accepts its first words two edges after
-  ``rst_n`` is seen high.
-- ``rx_*`` comes from the channelizer and ``ref_*`` from the transmit path, each registered at the west
-  and north edges. The transmit path must pass tag and type through, so that the frame marks that the
-  block sends return on ``ref_*``.
-- ``out_*`` goes to the transmit path. It carries cancelled samples and, in idle cycles, status words
-  (type 2), which the transmit path must drop from the air signal and forward to the host.
-- ``alarm`` goes to the gain controller, one bit an ensemble.
-- ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` join the chip's scan controller. Shift runs at
-  25 MHz. ``test_mode`` bypasses the reset synchroniser.
+    openroad -exit -no_splash scripts/integration_figures.tcl
 
-Budgets at the boundary
------------------------
+Hand-off views
+--------------
 
-The port budgets of the interface description count from the mean clock arrival at the block's
-registers. Every input is driven, and every output loaded, as by one ``sg13g2_buf_4`` and 20 fF.
+``make views`` writes the views of the signed layout into one folder, build/views, with one tool session
+for each corner. The view checks in tests/views compare them with the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - GDS
+     - ``fbc.gds``
+     - the whole layout, SRAM macros included
+   * - LEF abstract
+     - ``fbc.lef``
+     - outline, every signal pin on its layer and edge, the supply pins on TopMetal1, obstructions over
+       Metal1 to Metal5 and TopMetal1
+   * - Liberty
+     - ``fbc_slow.lib``, ``fbc_fast.lib``, ``fbc_typ.lib``
+     - ``func`` mode: setup and hold of each input and clock-to-output delay of each output against
+       ``clk``
+   * - netlist
+     - ``fbc.v``, ``fbc_without_fill.v``
+     - the final netlist with the scan chains, and the same without fill, decap and tap cells
+   * - SPEF
+     - ``fbc_slow.spef``, ``fbc_fast.spef``, ``fbc_typ.spef``
+     - one file for each extraction corner
+   * - SDC
+     - ``fbc_func.sdc``, ``fbc_shift.sdc``
+     - one file for each mode, readable without the sign-off tools
+
+The kit's extraction rules hold one nominal corner, so the slow and fast SPEF scale the extracted
+capacitance by 1.12 and 0.88, as sign-off does.
+
+Pins
+----
+
+Figures from eco-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - count
+   * - west, between the two SRAM rows
+     - ``rx_*`` above ``out_*``
+     - Metal3
+     - 58
+   * - north, between ``u_history`` and ``u_spectrum_b``
+     - ``ref_*``, ``alarm``
+     - Metal2
+     - 32
+   * - east, south end
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - Metal3
+     - 19
+   * - south, centre 20.13 um from the east edge
+     - ``clk``
+     - Metal2
+     - 1
+
+Clock
+-----
+
+``clk`` runs at 120 MHz in ``func`` and at 25 MHz in ``shift``. The block's tree starts at the ``clk``
+pin, and the top balances its own registers on the channelizer and transmit path against the block's
+flip-flops. The table gives the late arrival of the rising edge at the block's clock sinks after the pin,
+with routed parasitics, in ``func``. The sinks are every flip-flop and SRAM clock pin. The mean is taken
+over the flip-flops, midway between early and late arrival, and it is the reference of the port budgets
+below.
+
+.. list-table:: Clock insertion delay in ns, run eco-2
+   :header-rows: 1
+
+   * - corner
+     - earliest sink
+     - latest sink
+     - mean over flip-flops
+   * - slow (1.08 V, 125 C)
+     - 1.552
+     - 1.862
+     - 1.657
+   * - fast (1.32 V, -40 C)
+     - 0.709
+     - 0.837
+     - 0.754
+   * - typical (1.2 V, 25 C)
+     - 1.012
+     - 1.210
+     - 1.080
+
+The earliest sink is ``g_lane[3].u_lane.qi_high[10]`` and the latest
+``u_refresh.u_butterfly.m1_d_high[5]`` at every corner. The requirements allow at most 2.7 ns of insertion delay and 0.6 ns of skew, and the
+slow corner has 0.310 ns of skew.
+
+Timing at the boundary
+----------------------
+
+Each budget is the external delay that the SDC sets against the block's mean clock arrival (see the
+interface description, section Ports). At the slow corner an ``rx_*`` input must therefore arrive at the
+pin no later than 1.657 + 3.3 = 4.957 ns after the edge at ``clk``, and an ``out_*`` output gives the top
+3.75 ns before the next edge at the mean arrival. The minimum external delay is 0, so the top holds each
+input until the mean arrival. The slack is what the block has left inside it with those budgets.
+
+.. list-table:: Worst slack in ns at the ports, ``func`` mode, run eco-2
+   :header-rows: 1
+
+   * - interface
+     - external delay
+     - setup slack, slow / fast / typical
+     - hold slack, slow / fast / typical
+   * - ``rx_*`` in
+     - 3.3
+     - 2.598 / 3.980 / 3.479
+     - 0.503 / 0.101 / 0.241
+   * - ``ref_*`` in
+     - 4.2
+     - 1.207 / 2.919 / 2.306
+     - 0.776 / 0.253 / 0.444
+   * - ``out_*`` out
+     - 3.75
+     - 1.877 / 3.418 / 2.862
+     - 0.886 / 0.348 / 0.534
+   * - ``alarm`` out
+     - 4.5
+     - 2.669 / 3.219 / 3.027
+     - 0.606 / 0.232 / 0.359
+
+The test and scan ports take 30% of the period on the top's side. ``rst_n`` has no budget and is bounded
+at 8.0 ns to every register it reaches.
 
 Power
 -----
 
-The block's supply pins are on TopMetal1 straps. The top joins them from TopMetal2, which the block
-leaves free. The static drop limit of 3% per rail applies to the block alone, and the top's own drop
-adds to it.
+The block's grid is Metal1 rails fed by vertical TopMetal1 straps, with horizontal Metal5 straps over
+the SRAMs. The TopMetal1 straps are the block's supply pins. TopMetal2 carries nothing in the block.
+
+.. list-table:: TopMetal1 supply straps, run eco-2
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - pitch
+     - first centre from the west edge
+     - span from the south edge
+   * - ``VSS``
+     - 27
+     - 4.00 um
+     - 75.60 um
+     - 23.68 um
+     - 10.71 to 1368.58 um
+   * - ``VDD``
+     - 27
+     - 4.00 um
+     - 75.60 um
+     - 61.48 um
+     - 11.12 to 1368.99 um
+
+The top joins the straps from its own horizontal TopMetal2 straps, with a TopVia2 at every crossing of
+a strap of the same net. Every one of the 54 straps must be joined, because the block's drop was
+computed with the supply held on all 27 pin shapes of each net, and each pin shape is a whole strap.
+The drop along a strap between two of the top's TopMetal2 straps therefore belongs to the top's
+analysis. The top's TopMetal2 straps keep
+5 um between lines where one is wider than 5 um and they run side by side for over 50 um (the kit's rule
+TM2.bR), over the block as elsewhere.
+
+The requirements allow 3% of static drop on each rail for block and top together, since their drops
+add. The block measured 0.048% on ``VDD`` and 0.057% on ``VSS`` (eco-2, sign-off's static analysis with
+ideal supplies at the TopMetal1 pins). We keep 0.1% for the block, so the top's grid and pads may take
+up to 2.9% on each rail to the block's straps. Sign-off gave 75.1 mW for the block in the bench's
+workload at the typical corner (eco-2), of which 28.0 mW is in the clock tree.
+
+Layers and keep-outs
+--------------------
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, so the top routes over
+the block on TopMetal2 alone. The core sits at least 10 um inside the outline and the pins are on the
+outline, so the block needs no halo of its own. The top places no cell inside the outline.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop in one of eight chains, from ``scan_in[n]`` to ``scan_out[n]``. Each
+chain stays on one clock, so no chain crosses the refresh engine's clock gate.
+
+.. list-table:: Scan chains, run eco-2
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - lengths
+   * - 0 to 5
+     - free clock
+     - 851, 852, 851, 852, 851, 852
+   * - 6 and 7
+     - refresh engine's gated clock
+     - 825, 826
+
+The 6,760 flip-flops shift at 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` holds the
+refresh engine's clock gate open. ``test_mode`` bypasses the reset synchroniser, so in test ``rst_n``
+reaches every register's reset directly and the tester holds it high while it shifts. In functional
+operation the top ties ``scan_en`` and ``test_mode`` to 0.
+
+Reset
+-----
+
+``rst_n`` may be asserted at any time, asynchronously, and must stay low for at least two rising edges
+of ``clk``. The block releases it through its own two-stage synchroniser. If ``rst_n`` is high at edge r,
+the block takes its first words on ``rx_*`` and ``ref_*`` at edge r + 2, and words before that are
+ignored. ``out_valid`` and ``alarm`` are 0 during reset. The SRAM contents survive a reset and are random
+at power-up.
 
 Software
 --------
 
-The host configures the block in-band through control words on the receive link. The pattern and
-twiddle memory must be written while rotation is off, taps only while their ensemble is disabled, and a
-tap read waits for its answer before the next one. The interface description gives the registers and
-the status words.
+The host configures the block in-band through control words on the receive link, and the transmit path
+must pass tag and type through, so that the frame marks return on ``ref_*``. It must also drop the
+status words (type 2) from the air signal and forward them to the host. The pattern and twiddle memory
+is written while rotation is off and the refresh engine idle. Taps are written only while their
+ensemble is disabled, and a tap read waits for its answer before the next one.

@@ -91,7 +91,7 @@ with E the ensemble's exponent (0 to 15) and sat12 saturation to the signed 12-b
 
 where clamp13 limits r to [-4096, 4095]. The two forms are equal for every input. The first equality is
 ``round_half_up((rx 2^E - y) / 2^E) = rx - round_half_down(y / 2^E)``. The clamp changes nothing because
-|rx| < 2048, so any r outside [-4096, 4095] saturates the output in either form. Note that
+``|rx| < 2048``, so any r outside [-4096, 4095] saturates the output in either form. Note that
 ``rx - round_half_up(y / 2^E)`` is a different rule and differs at exact halves, for example E = 1, rx = 3,
 y = 1 gives 3, not 2.
 
@@ -228,7 +228,7 @@ ensemble had when the group started.
 
 Each bank serves one access a cycle, with this priority:
 
-1. a configuration tap word, which is written to the shadow bank of its ensemble at the second edge
+1. a configuration tap word, which is written to the shadow bank of its ensemble at the third edge
    after its second half is captured; the FIR engine stalls at that edge through the advance enable,
    and the write leaves the macro's read data unchanged, so the held tap word survives;
 2. the FIR engine, which holds a bank from the first to the last tap read of each group on it, stalls
@@ -266,8 +266,8 @@ in rotation, when:
    * - reason
      - case
    * - 1
-     - the capture has not ended ``4096 * REFRESH_LIMIT`` cycles after the arming (two frames, 23.04 ms,
-       at the reset value), whether the mark or the samples after it are missing
+     - the capture has not ended ``4096 * REFRESH_LIMIT`` cycles after the arming (23,040,000 cycles, two
+       frames of 96 ms, at the reset value), whether the mark or the samples after it are missing
    * - 2
      - the ensemble is disabled while armed, capturing or computing
    * - 3
@@ -419,3 +419,139 @@ Every flip-flop is a scan flip-flop, in eight chains stitched by placement, from
 ``scan_out[c]``. Shift mode has ``scan_en = 1`` and ``test_mode = 1`` at 25 MHz. The refresh engine's clock
 gate takes ``scan_en`` on its test input, so its registers shift. In functional mode ``scan_en`` and
 ``test_mode`` are 0, and ``scan_out`` is 0 until the chains are stitched.
+
+Size
+----
+
+We count cells from a synthesis of the frozen RTL with every module kept as its own level
+(``scripts/size_by_unit.sh``). It runs the passes and settings of the flow's synthesis, with the
+slow-corner Liberty, ABC's area script and the 8.333 ns target, and differs only in that no module is
+flattened. The counts leave the six SRAM macros out. Buffers and ties are counted apart from the logic
+cells, because the flow removes ABC's buffers at the floorplan and sizes the netlist again.
+
+.. list-table:: Cells by unit, RTL at commit e31e71e, every module kept (written by scripts/size_by_unit.sh)
+   :header-rows: 1
+
+   * - unit
+     - logic cells
+     - of which flip-flops
+     - buffers and ties
+     - cell area (um2)
+   * - lane 0
+     - 10,183
+     - 299
+     - 481
+     - 111,396
+   * - lane 1
+     - 10,183
+     - 299
+     - 481
+     - 111,396
+   * - lane 2
+     - 10,183
+     - 299
+     - 481
+     - 111,396
+   * - lane 3
+     - 10,183
+     - 299
+     - 481
+     - 111,396
+   * - refresh engine, butterfly aside
+     - 12,467
+     - 1,081
+     - 988
+     - 162,876
+   * - FFT butterfly
+     - 15,248
+     - 794
+     - 808
+     - 184,501
+   * - estimate buffer
+     - 7,357
+     - 791
+     - 673
+     - 110,375
+   * - scheduler
+     - 5,049
+     - 468
+     - 291
+     - 67,070
+   * - status
+     - 3,707
+     - 468
+     - 372
+     - 54,457
+   * - configuration
+     - 1,393
+     - 310
+     - 163
+     - 25,897
+   * - receive path
+     - 1,582
+     - 313
+     - 73
+     - 26,441
+   * - reference input
+     - 3,019
+     - 540
+     - 229
+     - 50,416
+   * - monitor
+     - 5,682
+     - 261
+     - 250
+     - 63,441
+   * - tap read path
+     - 1,623
+     - 382
+     - 92
+     - 30,294
+   * - sample window
+     - 1,211
+     - 182
+     - 59
+     - 18,584
+   * - the rest: reset synchroniser, SRAM wrappers, top level
+     - 22
+     - 2
+     - 22
+     - 455
+   * - total
+     - 99,092
+     - 6,788
+     - 5,944
+     - 1,240,389
+   * - flat synthesis, same script
+     - 77,556
+     - 6,760
+     - 83,653
+     - 1,591,725
+
+The requirements estimate about 32,000 cells. The hierarchical synthesis gives 99,092 logic cells,
+3.1 times that. The four lanes take 40,732 of them (41%), and the refresh engine with its butterfly
+27,715 (28%). Nothing in the design was added or removed to move the count.
+
+The hierarchical total differs from a flat synthesis. The same passes run flat give 77,556 logic cells
+and 83,653 buffers, close to the flow's own flat synthesis of the frozen RTL in run route-2 (77,312 logic
+cells). Run synth-1 gave 72,986 logic cells at commit 511ccb7, before the last RTL changes to the refresh
+engine, the receive path and the estimate lookup. Keeping the boundaries therefore adds about 28% of
+logic cells and removes nearly all of ABC's buffers. We read the cause from ABC's own reports in the
+synthesis logs. It is ABC's timing target:
+
+- When ABC cannot meet the 8.333 ns target in its own delay model, it holds the netlist that it maps to
+  that netlist's slowest path, and maps every other path for area.
+- Mapped flat, the slowest path in ABC's model is 2.77 us long (wire-load model ``200k``). Nearly every
+  path then has slack, so the logic is mapped for area and the fan-out is buffered with
+  ``sg13g2_buf_1``.
+- Mapped alone, a lane's slowest path is 9.96 ns in ABC's model, so ABC maps the lane for delay. The
+  butterfly, the estimate buffer and the monitor are in the same position.
+- Across the design the hierarchical netlist has 40,141 NAND gates against 16,479 flat, 10,376 XOR and
+  XNOR cells against 12,337, and 7,845 logic cells of more than the smallest drive against 487.
+
+The boundaries also stop optimization across units. The flat netlist merges registers that hold the
+same value in two units and removes those whose outputs are unused at the top, such as the done flags
+of lanes 0 to 2, so it has 28 fewer flip-flops (6,760 against 6,788).
+
+Neither count is the size of the layout, since the flow removes ABC's buffers and resizes the netlist
+after synthesis. The signed layout (run eco-2) holds 1.259 mm2 of standard cells.
