@@ -461,6 +461,11 @@ the engine waits for a reference sample or for a configuration tap write. A grou
 counts the steps it made before. When the group is abandoned because its ensemble is disabled, the
 cycle of the disable counts if the engine advanced in it.
 
+The cycle in which a group starts is not defined at the ports, so a count can be predicted exactly only
+when no group runs at the read, nor at the last ``CLEAR`` or reset. That holds once no enabled ensemble
+has received a sample for 3 (60 + L) + 8 cycles, plus any stall for a reference sample, because the
+group after the last received sample is still computed.
+
 ``OUTPUTS`` increases by L at the edge after the last step of every completed group, also when its
 estimates are then dropped or arrive too late. Abandoned groups add nothing. A group whose last step
 falls in the cycle in which its ensemble is disabled counts as completed.

@@ -10,6 +10,7 @@ REFRESH_DEADLINE = 8000
 TAP_READ_WAIT = 250     # cycles allowed for a TAP_READ to find a free bank cycle
 READ_WAIT = 4
 GROUP_ABANDON = 59
+ACTIVITY_MARGIN = 4     # cycles around a group's eligibility and finish bounds
 
 
 class ModelError(Exception):
@@ -306,6 +307,9 @@ class FbcModel:
         self.suspended_from = None
         self.sequence = 0
         self.refresh_results = []
+        self.activity = []
+        self.counter_zero = [(0, "reset")]
+        self.counter_reads = []
         self.reset_block(0)
 
     # RESET
@@ -346,6 +350,7 @@ class FbcModel:
             raise ModelError("reset at %d without a code 2 marker at or before cycle %d" % (time, time - 2))
         banks = self.tap_banks
         pattern = self.pattern
+        self.counter_zero.append((time, "reset"))
         self.reset_block(time + length + 2)
         self.tap_banks = banks
         self.pattern = pattern
@@ -397,6 +402,7 @@ class FbcModel:
         need = 3 * (60 + lanes) + 8 + allowance
         finish = max(t_eligible + need, t_newest + 12 + allowance)
         if finish < t_first and t_newest - t_eligible <= 100:
+            self.safe_finish = finish
             return "safe"
         # Between the two bounds the outcome depends on the scheduler's cycle timing, which is
         # not defined at sample level, so these words are checked by tag and type only.
@@ -461,10 +467,12 @@ class FbcModel:
     def resolve(self, ensemble, group, final, last_time):
         record = ensemble.groups[group]
         if record["fate"] is None:
+            self.safe_finish = None
             fate = self.group_fate(ensemble, group, last_time, final)
             if fate is None:
                 return
             record["fate"] = fate
+            self.note_activity(ensemble, group, fate, self.safe_finish)
             record["bank"] = self.group_bank(ensemble, group, fate)
         for sample in record["entries"]:
             if sample.fate is None:
@@ -487,6 +495,102 @@ class FbcModel:
             if self.engine == "idle":
                 self.arm(low, t_first)
         return ensemble.bank
+
+    # ENGINE ACTIVITY
+
+    def eligible_time(self, ensemble, group):
+        if not ensemble.aligned:
+            return None
+        lanes = self.lanes
+        first = group * lanes
+        if group == 0:
+            t_slot = ensemble.enable_time + 1
+        else:
+            t_slot = ensemble.rx_times.get((group - 1) * lanes)
+            if t_slot is None:
+                return None
+            t_slot += 1
+        t_second = self.present_time(ensemble, first + lanes - 2 - ensemble.delay)
+        if t_second is None:
+            return None
+        return max(t_second + 1, ensemble.align_time + 1, t_slot)
+
+    def add_activity(self, ensemble, group, low, high, started):
+        self.activity.append({"ensemble": ensemble.number, "group": group, "low": low, "high": high,
+                              "started": started})
+
+    def note_activity(self, ensemble, group, fate, finish):
+        # A group that starts and completes adds exactly 60 + L busy cycles. The interval
+        # bounds the cycles in which it can occupy the engine.
+        margin = ACTIVITY_MARGIN
+        t_first = ensemble.rx_times[group * self.lanes]
+        t_eligible = self.eligible_time(ensemble, group)
+        if t_eligible is None or t_eligible >= t_first + margin:
+            return
+        if fate == "safe":
+            self.add_activity(ensemble, group, t_eligible - margin, finish + margin, True)
+            return
+        late = t_first + 4 * (60 + self.lanes) + 2 * GROUP_ABANDON
+        self.add_activity(ensemble, group, t_eligible - margin, late, None)
+
+    def note_stop(self, ensemble, time):
+        # The group after the last received sample may be running when the ensemble stops.
+        margin = ACTIVITY_MARGIN
+        lanes = self.lanes
+        for record in self.activity:
+            if (record["ensemble"] == ensemble.number and record["started"]
+                    and record["low"] <= time <= record["high"]):
+                record["started"] = None
+        if ensemble.count == 0:
+            return
+        group = (ensemble.count - 1) // lanes + 1
+        t_eligible = self.eligible_time(ensemble, group)
+        if t_eligible is None or t_eligible >= time + margin:
+            return
+        t_newest = self.present_time(ensemble, group * lanes + lanes - 1 - ensemble.delay)
+        allowance = self.stall_allowance + GROUP_ABANDON * len(self.long_stalls)
+        if t_newest is not None and t_newest - t_eligible <= 100:
+            finish = max(t_eligible + 3 * (60 + lanes) + 8 + allowance, t_newest + 12 + allowance)
+            if finish + margin < time:
+                self.add_activity(ensemble, group, t_eligible - margin, finish + margin, True)
+                return
+        self.add_activity(ensemble, group, t_eligible - margin, time + margin, None)
+
+    def completed_groups(self, time):
+        """Groups completed between the last counter clear and the read, or None."""
+        taken = time + 1
+        zero, kind = max(entry for entry in self.counter_zero if entry[0] <= taken)
+        count = 0
+        for record in self.activity:
+            if kind == "reset" and record["low"] < zero:
+                continue
+            if record["high"] < zero or record["low"] > taken + ACTIVITY_MARGIN:
+                continue
+            if record["started"] and record["low"] >= zero and record["high"] < taken:
+                count += 1
+                continue
+            return None
+        return count
+
+    def counter_value(self, time, address):
+        per_group = 60 + self.lanes if address in (0x11, 0x12) else self.lanes
+        if address in (0x11, 0x13):
+            self.counter_reads.append((time, address))
+
+            def low_half():
+                groups = self.completed_groups(time)
+                return None if groups is None else (groups * per_group) & 0xFFFF
+            return low_half
+        # The high half is the one held by the last read of the low half since the last clear.
+        zero = max(entry[0] for entry in self.counter_zero if entry[0] <= time + 1)
+        held = [stamp for stamp, low in self.counter_reads if low == address - 1 and zero <= stamp < time]
+        if not held:
+            return 0
+
+        def high_half():
+            groups = self.completed_groups(held[-1])
+            return None if groups is None else ((groups * per_group) >> 16) & 0xFFFF
+        return high_half
 
     def finish_groups(self, ensemble, time):
         for group in sorted(ensemble.groups):
@@ -602,6 +706,7 @@ class FbcModel:
             self.require_flushed(ensemble, time, "disable")
             if ensemble.alarm:
                 raise ModelError("ensemble %d disabled with its alarm high" % ensemble.number)
+            self.note_stop(ensemble, time)
             ensemble.enable = False
             ensemble.window_open = False
             ensemble.flip_pending = False
@@ -655,6 +760,7 @@ class FbcModel:
         elif address == 0x05:
             self.refresh_limit = data
         elif address == 0x06:
+            self.counter_zero.append((time + 1, "clear"))
             for ensemble in self.ensembles:
                 ensemble.underrun_log.append((time + 1, "clear"))
             self.rejected = 0
@@ -696,7 +802,7 @@ class FbcModel:
                 return None
             return self.rotation
         if address in (0x11, 0x12, 0x13, 0x14):
-            return None
+            return self.counter_value(time, address)
         if address == 0x15:
             return self.rejected
         if address == 0x16:
@@ -962,6 +1068,7 @@ class FbcModel:
             if ensemble.enable:
                 self.finish_groups(ensemble, end)
                 self.flush(ensemble)
+                self.note_stop(ensemble, end)
         if self.suspended_from is not None:
             self.suspensions.append((self.suspended_from, end + 1))
         return self.finish()

@@ -191,8 +191,66 @@ def test_mark_in_flight():
         assert sample.kind == 0
 
 
+def test_busy_counter():
+    period = 58.59375
+    delay, latency, phase = 20, 1, 15
+    rng = random.Random(7)
+    stimulus = []
+    cycle = 0
+    for address, data in [(0x01, delay), (0x02, 15), (0x06, 0)]:
+        stimulus.append((cycle, 0, control_fields(0, address, data)))
+        cycle += 1
+    for k in range(60):
+        stimulus.append((cycle, 0, control_fields(0, 0x07, rng.randint(0, 0xFFFF))))
+        stimulus.append((cycle + 1, 0, control_fields(0, 0x08, rng.randint(0, 0xFFFF))))
+        cycle += 2
+    stimulus.append((cycle, 0, control_fields(0, 0x09, 0)))
+    stimulus.append((cycle + 1, 0, control_fields(0, 0x00, 1)))
+
+    # traffic with two pauses of ten lines, a clear in the first and reads in both
+    lines = 400
+    pauses = set(range(150, 160)) | set(range(300, 310))
+    times = [300 + int(line * period) for line in range(lines)]
+    for line in range(lines):
+        if line in pauses:
+            continue
+        word_type = int(line == 10)
+        stimulus.append((times[line], 0, (0, word_type, rng.randint(0, 4095), rng.randint(0, 4095))))
+        stimulus.append((times[line] + round(latency * period) + phase, 1,
+                         (0, word_type, rng.randint(0, 4095), rng.randint(0, 4095))))
+
+    def read(at, address):
+        stimulus.append((at, 0, control_fields(3, 0x04, 0x300 | address)))
+    read(times[100] + 20, 0x11)
+    read(times[100] + 22, 0x12)
+    read(times[157], 0x12)
+    read(times[157] + 2, 0x11)
+    stimulus.append((times[157] + 4, 0, control_fields(3, 0x06, 0)))
+    read(times[308], 0x11)
+    read(times[308] + 2, 0x13)
+    read(times[308] + 4, 0x12)
+    model = FbcModel()
+    samples, status, alarms = model.run(stimulus)
+
+    values = [record.value for record in status if record.tag == 3]
+    assert values[0] is None and values[1] is None, "reads in traffic give %s" % values[:2]
+    assert values[2] is None, "BUSY_HI after an inexact BUSY_LO gives %s" % values[2]
+
+    # Each pause lets one more group run ahead of its first sample, so the groups computed
+    # between the clear and the read are as many as the first samples received in between.
+    def groups(low, high):
+        return sum(1 for sample in samples
+                   if sample.fate == "safe" and sample.index % 4 == 0 and low <= sample.time < high)
+    # The first group after the alignment may start or not, so the count from reset is open.
+    assert values[3] is None, "BUSY_LO from reset gives %s" % values[3]
+    after = groups(times[157], times[308])
+    assert values[4] == 64 * after, "BUSY_LO %s after the clear for %d groups" % (values[4], after)
+    assert values[5] == 4 * after, "OUTPUTS_LO %s for %d groups" % (values[5], after)
+    assert values[6] == 0, "BUSY_HI %s" % values[6]
+
+
 TESTS = [test_output_rounding, test_transforms_against_numpy, test_delta_through_refresh,
-         test_refresh_moves_taps_toward_channel, test_peak_tie, test_mark_in_flight]
+         test_refresh_moves_taps_toward_channel, test_peak_tie, test_mark_in_flight, test_busy_counter]
 
 
 def main():

@@ -1,18 +1,97 @@
 Mutants
 =======
 
-The first mutant run on the passing bench caught 22 of 30 mutants drawn over all modules (85% needed)
-and 16 of 20 in control logic. Each survivor was read, and the tests were extended, never the design:
+The mutant check draws 30 mutants over all modules (26 must be caught) and 20 more in control logic
+(14 must be caught). The RTL is frozen, so every survivor is answered with a better test, never with
+a design change, and the draw and its configuration stay as they are.
 
-- a ``config`` case that loads shadow taps at the control rate and reads back every fifth active tap, for a
-  write that also landed in the other bank;
+First runs
+----------
+
+The first mutant run on the passing bench caught 22 of 30 over all modules and 16 of 20 in control
+logic. The tests were extended:
+
+- a ``config`` case that loads shadow taps at the control rate and reads back every fifth active tap,
+  for a write that also landed in the other bank;
 - one-sample monitor windows in ``monitor``;
 - three read responses ahead of the refresh-done word in ``peak_tie``, for the fourth status-queue entry;
-- a new run, ``presence``, in which ensemble 0 stalls on its newest reference sample while reference words
-  of ensemble 1 with higher indices are written, for the tag compare of the pending-write bypass.
+- a new run, ``presence``, in which ensemble 0 stalls on its newest reference sample while reference
+  words of ensemble 1 with higher indices are written, for the tag compare of the pending-write bypass.
 
-The run after that (``make mutants``) caught 26 of 30 and 16 of 20, which passes. Survivors of that run,
-with what was found by reading them (no proof was run by us, and the check's own proof did not finish):
+The run after that caught 26 of 30 and 16 of 20. It left three control survivors that a test can
+reach (94, 110 and 111) and no margin on the all-modules draw.
+
+Run on the working tree after e31e71e
+-------------------------------------
+
+This run is ``make mutants`` on the working tree after e31e71e, with the frozen RTL and the tests
+below. The check's own lines:
+
+::
+
+    PASS  mutants      2 of 2 items passed
+          all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+          control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before (e31e71e tests)
+     - after
+   * - all modules
+     - 26 of 30
+     - 26 of 30
+   * - control
+     - 16 of 20
+     - 18 of 20
+
+Survivor 110 wrote the bank-flip word into status-queue entry 4 as well as into its own entry. It
+shows only when entry 4 still holds a word that has not left. In ``peak_tie`` the refresh is now
+followed by a frame mark and the first reference words of ensemble 0, so the pending flip takes
+effect. From 80 cycles before the flip word can arise, samples of the disabled ensemble 1 fill every
+receive cycle that a read does not take. The output link is then busy, and only the reads' own
+cycles let a status word out. Two reads in a row leave two responses waiting, each later read lets
+one out and adds one, and the last response waits in entry 4 while the flip word is queued in entry
+5. The mutant sends the flip word twice:
+
+::
+
+    cycle 331896: status word 140 expected 48010010 seen 08830000
+
+The read chain is also meant to write a response while the entry before it still waits, around all
+eight entries, which covers the read source of the same fault in every entry. We did not run that as
+a mutant.
+
+Survivor 111 forced bit 2 of the busy counter. Every ``BUSY`` and ``OUTPUTS`` read was loose, because
+the model gave no count. The model now counts 60 + L busy cycles and L outputs for each group that
+surely completes. It bounds the cycles in which each group can run, and a read is exact when no
+group can be running at the read or at the last clear. The ``workload`` run pauses its receive link
+for 8 lines after the alignments, where it clears the counters, and for its last 16 lines, where it
+reads them. The counts agree with the RTL exactly (322,752 busy cycles for 20,172 outputs), and the
+mutant fails the run:
+
+::
+
+    cycle 399622: status word 18 expected 7811ecc0 seen 3811d984
+
+Survivor 94 lets the refresh clock gate close while a fold step is half done. The step then waits for
+the next sample of the armed ensemble. Only the last fold can be delayed, because the engine's
+compute state keeps the gate open, so the refresh ends at most two cycles later (5,396 cycles instead
+of 5,394 in ``peak_tie``, none in ``refresh``). The testbench now fails a run whose refresh-done word
+has not left 8,000 cycles after the last captured sample plus 4 cycles for the status path, which is
+the specification's deadline. On a copy of the RTL whose engine waits 4,095 cycles before it starts,
+both refresh runs fail:
+
+::
+
+    cycle 315454: no refresh-done word 8004 cycles after the last captured sample left at 307449
+
+Mutant 94 stays far inside that bound. Only a cycle-exact refresh latency could catch it, and the
+specification gives the cycle budget of the refresh only as an estimate.
+
+Survivors
+---------
 
 .. list-table::
    :header-rows: 1
@@ -24,23 +103,61 @@ with what was found by reading them (no proof was run by us, and the check's own
      - refresh clock gate enable stuck at 1
      - the gate only saves power; the engine's registers keep their own enables
    * - 18, 20 (all)
-     - bit 12 inverted in the saturation compares of the butterfly and the tap update
-     - every input value was tried: the compare result never differs
+     - bit 12 inverted or stuck in the saturation compares of the butterfly and the tap update
+     - no value near the limit has that bit set, so the compare result never differs
    * - 23 (all)
      - ``grp_read`` also high at step 0
-     - one stale history word enters the sample chain first and is pushed out before the first tap
+     - one stale history word enters the sample chain first and is pushed out before the first tap;
+       the SRAM model returns the old word when both ports meet, so nothing else changes
    * - 94 (control)
      - the refresh gate ignores the folding phase
-     - a fold step pauses until the next sample reopens the gate; the result is the same, later
+     - the refresh ends up to two cycles later, inside the deadline
    * - 105 (control)
      - ``window_base`` reloaded on every cycle
-     - reloads an unchanged value; argued from the code only
-   * - 110 (control)
-     - status queue entry 4 always selected
-     - reachable by a read response just ahead of a bank-flip word with the output link busy; no test yet
-   * - 111 (control)
-     - bit 2 of the busy counter forced while clearing
-     - every busy-counter read is loose in the cases, because the model gives no exact count; no test yet
+     - it reloads the same value, because the peak and the delay cannot change during the update
 
-The margin on the all-modules draw is nil: 26 is exactly the number needed, so an RTL edit that moves
-the draw can fail the check.
+None of the all-modules survivors changes an output, so no test can raise that draw above 26. The
+margin there stays nil, and an RTL edit that moves the draw can fail the check.
+
+Other draws
+-----------
+
+To find weak tests we ran two other draws with ``--seed``, which judge the same tests with other
+mutants. Neither is part of the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control
+     - tests run against
+   * - seed 2
+     - 22 of 30
+     - 19 of 20
+     - e31e71e tests
+   * - seed 3
+     - 23 of 30
+     - 16 of 20
+     - tests with the 110 and 111 additions
+
+Their survivors led to three more additions:
+
+- ``config`` reads every register again after one more write and in two adjacent cycles, for a bit
+  that toggles on each write or in each cycle (seed 3: a step bit and an overrun counter bit);
+- the phase reference symbol of ``refresh`` starts 300 samples into the capture, so the peak lies at
+  index 300 and the search passes many lower indices after it (seed 3: the tie-break compare);
+- the read chain in ``peak_tie`` (above), for the status-queue faults of the kind of survivor 110.
+
+These were checked by running the seed-3 mutants against the new cases on a bench built from that
+draw's mutated netlist, not by another run of the check. Survivors that no short test reaches:
+
+- the ``UNDERRUNS`` saturation compare (65,535 underruns, about 66,000 cycles of samples and 1.7 MB of
+  case files);
+- bank flips of ensembles 1 and 2, two flips pending at once, or a second flip of one ensemble (a
+  second full refresh, about 300,000 cycles);
+- the top bits of the 24-bit sample index.
+
+Not covered yet, although a short test can reach them: status-queue entries written by a
+missed-refresh word (0x81) or a realignment word (0x82) while another entry waits (seed 3). The read
+chain of ``peak_tie`` placed just ahead of those words would do it.

@@ -13,6 +13,8 @@ module fbc_tb;
   localparam int TAIL_CYCLES = 200;
   localparam int WATCHDOG_CYCLES = 200000;
   localparam int ALARM_DELAY = 4;
+  localparam int REFRESH_CYCLES = 8000;         // taps ready after the last captured sample
+  localparam int STATUS_PATH = 4;               // taps ready to the done word on out_*
 
   localparam logic [63:0] EMPTY64 = '1;
   localparam logic [31:0] EMPTY32 = '1;
@@ -138,6 +140,7 @@ module fbc_tb;
   int alarm_from = -FIRST_EDGE;
 
   bit refresh_waiting = 1'b0;
+  bit refresh_late = 1'b0;
   int refresh_start = 0;
   int refresh_marks = 0;
   int refresh_figures = 0;
@@ -270,6 +273,7 @@ module fbc_tb;
     latency = launch - inflight_cycle[inflight_head];
     if (inflight_mark[inflight_head]) begin
       refresh_waiting = 1'b1;
+      refresh_late = 1'b0;
       refresh_start = launch;
     end
     inflight_head = (inflight_head + 1) % INFLIGHT_DEPTH;
@@ -525,6 +529,15 @@ module fbc_tb;
       end else begin
         take_sample(launch, seen);
       end
+    end
+
+    // Status words leave in every cycle without a sample, so an idle output after the
+    // deadline means that the refresh-done word was not yet queued.
+    if (refresh_waiting && !refresh_late && out_valid !== 1'b1
+        && launch > refresh_start + REFRESH_CYCLES + STATUS_PATH) begin
+      refresh_late = 1'b1;
+      flag(STATUS, $sformatf("cycle %0d: no refresh-done word %0d cycles after the last captured sample left at %0d",
+                             launch, REFRESH_CYCLES + STATUS_PATH, refresh_start));
     end
 
     if (launch >= alarm_from && alarm !== alarm_value) begin

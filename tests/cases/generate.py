@@ -255,17 +255,18 @@ def enable_all(case, settings):
         case.control(ensemble, CTRL, 1)
 
 
-def fir_traffic(case, lines, settings, first_marks, frame, jitters=None):
+def fir_traffic(case, lines, settings, first_marks, frame, jitters=None, paused=()):
     for ensemble in range(3):
         setting = settings.get(ensemble)
         rx = table(case.rng, lines, setting["rx"] if setting else 2047)
         word_type = marks(first_marks[ensemble], frame)
-        case.samples(ensemble, range(lines), rx, word_type)
+        case.samples(ensemble, [line for line in range(lines) if line not in paused], rx, word_type)
         if setting:
             ref = table(case.rng, lines, setting.get("ref", 2047))
             jitter = jitters.get(ensemble) if jitters else None
-            case.reference(ensemble, range(setting.get("ref_from", 0), setting.get("ref_to", lines)),
-                           ref, word_type, setting["latency"], setting["phase"], jitter)
+            kept = [line for line in range(setting.get("ref_from", 0), setting.get("ref_to", lines))
+                    if line not in paused]
+            case.reference(ensemble, kept, ref, word_type, setting["latency"], setting["phase"], jitter)
 
 
 def run_workload(case):
@@ -276,10 +277,14 @@ def run_workload(case):
         1: {"delay": 40, "latency": 3, "phase": 21, "exponent": 13, "taps": random_taps(rng, 1024), "rx": 2047},
         2: {"delay": 96, "latency": 20, "phase": 9, "exponent": 11, "taps": random_taps(rng, 256), "rx": 2047},
     }
-    fir_traffic(case, lines, settings, (24, 25, 26), 5712)
+    # The receive link pauses after the alignments and before the final reads, so the engine is
+    # idle at the clear and at the counter reads, and the counters have exact values.
+    settle, tail = 80, 16
+    paused = set(range(settle, settle + 8)) | set(range(lines - tail, lines))
+    fir_traffic(case, lines, settings, (24, 25, 26), 5712, paused=paused)
     start(case)
     enable_all(case, settings)
-    case.at(case.rx_time(2, 26 + 40))
+    case.at(case.rx_time(0, settle + 4))
     case.control(GLOBAL, CLEAR, 0)
     for line in (1500, 3000, 4500):
         case.at(case.rx_time(0, line))
@@ -287,7 +292,7 @@ def run_workload(case):
             case.read(ensemble, STATE)
         case.read(1, DELAY)
         case.read(GLOBAL, REJECTED)
-    case.at(case.rx_time(0, lines - 12))
+    case.at(case.rx_time(0, lines - tail + 6))
     for ensemble in range(3):
         case.read(ensemble, UNDERRUNS)
     for address in (BUSY_LO, BUSY_HI, OUTPUTS_LO, OUTPUTS_HI):
@@ -595,6 +600,27 @@ def run_config(case):
     for address in (ROTATION, MEM_ADDR, MEM_DATA_LO, MEM_DATA_HI, READ, REFRESH_LIMIT, CLEAR, 0x07,
                     ENGINE, REJECTED, STATUS_LOST):
         case.read(GLOBAL, address)
+
+    # Every register again, after one more write of an unchanged value and in two adjacent
+    # cycles, so that a bit that toggles on each write or in each cycle shows in one reading.
+    def read_twice(tag, address):
+        cycle = case.cursor
+        while not (case.free(cycle) and case.free(cycle + 1)):
+            cycle += 1
+        case.at(cycle)
+        for repeat in range(2):
+            if case.read(tag, address) != cycle + repeat:
+                raise SystemExit("config: the two reads are not in adjacent cycles")
+
+    for ensemble, (delay, exponent, step, length, threshold, tap) in values.items():
+        case.control(ensemble, MON_THRESHOLD, threshold)
+        for address in (CTRL, DELAY, EXPONENT, STEP, MON_LENGTH, MON_THRESHOLD, TAP_ADDR, UNDERRUNS,
+                        OVERRUNS):
+            read_twice(ensemble, address)
+    case.control(GLOBAL, REFRESH_LIMIT, 77)
+    for address in (ROTATION, MEM_ADDR, REFRESH_LIMIT, REJECTED, STATUS_LOST):
+        read_twice(GLOBAL, address)
+
     for ensemble in range(3):
         case.control(ensemble, MON_LENGTH, 0)
         case.control(ensemble, MON_THRESHOLD, 0xFFFF)
@@ -800,6 +826,10 @@ def run_refresh(case):
     first = 40
     lines = first + frame + 420
     delay, latency, exponent, step = 40, 5, 6, 0
+
+    # The symbol starts 300 samples into the capture, so the direct path lies at index 300 of
+    # the impulse response and the peak search passes many lower indices after it.
+    lead = 300
     channel = {0: 0.30 + 0.10j, 1: -0.15 + 0.20j, 2: 0.08 - 0.05j, 3: 0.04j}
     symbol = reference_symbol(bits, 300)
 
@@ -809,7 +839,7 @@ def run_refresh(case):
         if offset >= 0 and offset % frame < 2656:
             direct.append(0)
         elif offset >= 0 and offset % frame < SKIP + CAPTURE:
-            direct.append(symbol[(offset % frame - SKIP) % 512])
+            direct.append(symbol[(offset % frame - SKIP - lead) % 512])
         else:
             direct.append(complex(rng.gauss(0, 300), rng.gauss(0, 300)))
     direct = [complex(round(value.real), round(value.imag)) for value in numpy.array(direct, complex)]
@@ -923,7 +953,55 @@ def run_peak_tie(case):
         case.control(0, TAP_READ, 0x100 | k, gap=40)
     case.at(case.cursor + 300)
     case.read(GLOBAL, ENGINE)
-    case.end(case.rx_time(2, lines - 1) + 20)
+    flip_behind_reads(case, lines)
+
+
+def flip_behind_reads(case, lines):
+    """A frame mark and the first reference of ensemble 0 set off the pending bank flip, and the
+    flip word is queued behind read responses that a busy output link holds back."""
+    rng = case.rng
+    lanes = case.lanes
+    mark = case.first_line_after(0, case.cursor + 300)
+    while mark % lanes:
+        mark += 1
+    total = mark + 4 * lanes + 40
+    case.samples(0, range(lines, total), table(rng, total, 1500), lambda line: 0)
+    case.samples(0, [mark], lambda line: random_complex(rng, 1500), lambda line: 1)
+    for ensemble in (1, 2):
+        case.samples(ensemble, range(lines, total), table(rng, total, 2047), lambda line: 0)
+    case.reference(0, range(mark, total), table(rng, total, 2047), lambda line: int(line == mark), 1, 10)
+    case.end(case.rx_time(2, total - 1) + 20)
+
+    # The flip word arises in a window that a first pass gives. From 80 cycles before it,
+    # samples of the disabled ensemble 1 fill every receive cycle that no read takes, so only
+    # the reads' own cycles let status words out. Two reads in a row leave two responses
+    # waiting, and each later read lets one out and adds one, so the entries take turns at
+    # holding a waiting word while a response is written. The last response waits in entry 4
+    # until the flip word is queued behind it.
+    flips = [record for record in case.build().status if record.address == 0x83]
+    if len(flips) != 1:
+        raise SystemExit("peak_tie: %d bank-flip words instead of one" % len(flips))
+    flip = flips[0]
+    reads = [flip.low - 80, flip.low - 79]
+    while reads[-1] + 6 <= flip.low - 10:
+        reads.append(reads[-1] + 6)
+    ahead = sum(1 for record in case.model.status if record.low < reads[0])
+    for count in range((4 - ahead - len(reads) + 1) % 8):
+        case.read(0, DELAY)
+    for cycle in range(reads[0], flip.high + 12):
+        if case.rx.get(cycle, (None,))[0] == 0:
+            if cycle in reads:
+                raise SystemExit("peak_tie: a read meets a sample of ensemble 0")
+            continue
+        if cycle in reads:
+            case.rx[cycle] = control_fields(GLOBAL, READ, DELAY)
+        else:
+            case.rx[cycle] = (1, 0) + random_complex(rng, 2047)
+            case.sample_cycles.add(cycle)
+    model = case.build()
+    queued = [record for record in model.status if record.low <= flip.low]
+    if len(queued) % 8 != 6 or queued[-2].address != DELAY or queued[-1].address != 0x83:
+        raise SystemExit("peak_tie: the flip word does not follow a read response in entry 4")
 
 
 def run_monitor(case):
@@ -1001,6 +1079,17 @@ def check_convergence(case, model):
     case.notes.append("tap error %.1f to %.1f" % (before, after))
 
 
+def check_counters(model):
+    counters = [record for record in model.status if record.tag == GLOBAL and record.address in
+                (BUSY_LO, BUSY_HI, OUTPUTS_LO, OUTPUTS_HI)]
+    if len(counters) != 4 or any(record.value is None for record in counters):
+        raise SystemExit("workload: the busy and output counters are not exact at the reads")
+    busy = (counters[1].value << 16) | counters[0].value
+    outputs = (counters[3].value << 16) | counters[2].value
+    if busy != outputs // model.lanes * (60 + model.lanes):
+        raise SystemExit("workload: %d busy cycles for %d outputs" % (busy, outputs))
+
+
 def check_tie(model):
     cir = model.refresh_results[0]["cir"]
     power = sorted((c_r * c_r + c_i * c_i, n) for n, (c_r, c_i) in enumerate(cir))
@@ -1032,6 +1121,8 @@ def main():
             check_convergence(case, model)
         if name == "peak_tie":
             check_tie(model)
+        if name == "workload":
+            check_counters(model)
         figures = case.write(arguments.out)
         total += figures["cycles"]
         print("%-9s %8d cycles %6d samples (%d loose) %4d status (%d loose) %3d alarm lines %s"
