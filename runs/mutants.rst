@@ -119,6 +119,56 @@ Survivors
 None of the all-modules survivors changes an output, so no test can raise that draw above 26. The
 margin there stays nil, and an RTL edit that moves the draw can fail the check.
 
+Survivor 15 and the gate activity
+---------------------------------
+
+The mutant check run again at b6c9330 gives the same figures (26 of 30 and 18 of 20) and the same six
+survivors.
+
+Survivor 15 can only be seen on the gated clock itself. We tried a testbench check that lets the gated
+clock rise only within 6 edges after a sample leaves on ``out_*``, or from the last captured sample of a
+refresh until its refresh-done word leaves. Everywhere else the engine has nothing to fold or compute,
+whether it is idle, armed or skipping the null. The 6 edges cover the fold of one sample. The sample
+enters the fold queue at the edge after it leaves, the gate opens one edge later, and the read, the add
+and the write of the spectrum word take four more gated edges. The last of them performs the write,
+which the port enables keep the gate open for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - runs passed
+     - gate failures in a run
+     - largest gap after a sample
+   * - frozen
+     - 12 of 12
+     - 0
+     - 6 edges (``refresh``, ``peak_tie``)
+   * - gate enable tied to 1
+     - 0 of 12
+     - 26,523 to 257,477
+     - every cycle
+
+Every run of the mutated copy fails from its first cycle:
+
+::
+
+    cycle 0: refresh clock gate open 7 cycles after the last sample left, with no refresh computing
+    failures: 0 sample, 0 status, 0 alarm, 0 link, 0 case, 257477 clock gate
+
+The check was not kept, for two reasons:
+
+- The gated clock reaches no port, so the check reads ``dut.gclk`` inside the design, and the sign-off
+  design check refuses a bench that does
+  (``fail bench/inside: 1 places where the bench reaches inside the design: tb/fbc_tb.sv:160 dut.gclk``).
+- The mutant check and gatesim run the bench on a flat netlist, in which the gate output is an unnamed
+  net (``_2443_`` in the mutant netlist). The reference then does not elaborate
+  (``Can't find definition of 'gclk' in dotted variable/method: 'dut.gclk'``), so the draw could not count
+  the catch in any case.
+
+Survivor 15 therefore stays, and no run checks that the refresh clock gate closes while the engine is
+idle.
+
 Other draws
 -----------
 
