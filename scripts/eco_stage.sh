@@ -7,7 +7,7 @@ work=${WORK_HOME:-build/flow}
 base=$work/results/ihp-sg13g2/fbc/base
 eco=$work/results/ihp-sg13g2/fbc/eco
 stamp=$work/stamps/eco
-orfs="make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/$work FLOW_VARIANT=eco"
+orfs="make -j1 -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/$work FLOW_VARIANT=eco"
 
 [ -f "$base/5_route.odb" ] || { echo "eco: no routed database $base/5_route.odb"; exit 1; }
 now=$(cat "$base/5_route.odb" flow/eco.tcl flow/backend.mk | sha256sum | cut -d' ' -f1)

@@ -48,7 +48,9 @@ for step in synth floorplan place cts route finish; do
   [ "$step" = "$stage" ] && break
 done
 
-make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$PWD/$work" "$stage"
+# The flow's own Makefile loses its stage order under a parallel make (make -j4 ci), so it runs
+# serially with its own threads.
+make -j1 -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$PWD/$work" "$stage"
 
 # Record what this run was built from.
 chain=""
