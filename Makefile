@@ -7,7 +7,7 @@ FINAL = build/flow/results/ihp-sg13g2/fbc/eco
 PYTHON ?= python3
 
 .PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish eco \
-        early check-floorplan check-placed reset-x scan-shift clock-tree signoff views check-views clean
+        early check-floorplan check-placed reset-x scan-shift clock-tree eco-test signoff views check-views clean
 
 all: eco views
 
@@ -63,6 +63,10 @@ scan-shift: eco
 
 clock-tree: eco
 	DB=$(FINAL)/6_final.odb scripts/check_clock_tree.sh
+
+# One buffer resized on the routed database by the ECO stage, which must reroute its nets alone.
+eco-test: eco
+	tests/eco/run.sh
 
 # SIGN-OFF AND HAND-OFF
 # Every check runs, and the target fails at the end if any of them did. SIGNOFF_ARGS=--record

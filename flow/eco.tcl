@@ -12,23 +12,36 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ROUTED PARASITICS
+# Extraction rewrites every wire of the block as an ordered tree, and the router cannot read those
+# trees back (a bend that ends in an extension becomes a diagonal wire, DRT-1010), so the copy is
+# extracted in an OpenROAD session of its own and the wires here stay as the router wrote them.
 # The kit's extraction rules hold one nominal corner, so both timing corners read the same file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_0_routed.spef
-read_spef $::env(RESULTS_DIR)/5_0_routed.spef
+set spef $::env(RESULTS_DIR)/5_0_routed.spef
+set extraction $::env(OBJECTS_DIR)/eco_extract.tcl
+set script [open $extraction w]
+puts $script "read_db $::env(RESULTS_DIR)/5_0_routed.odb"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $script "write_spef $spef"
+close $script
+file delete $spef
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $extraction >@ stdout 2>@ stderr
+if {![file exists $spef]} {
+  utl::error FLW 948 "Extraction of the routed copy wrote no $spef."
+}
+read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # SNAPSHOT
-# Each net's pins and their cells' places, so that only the nets the repair touched lose their
-# wires.
+# Each net's pins with their cells' masters, places and orientations, so that only the nets whose
+# pins were edited, resized or moved lose their wires.
 proc net_shape {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -74,19 +87,26 @@ set repair [expr {$slew_misses + $cap_misses + $fanout_misses > 0 || $setup < 0.
 
 # REPAIR
 # Nets edited before the incremental global routing starts keep their old guides, so edits come
-# after it.
-if {$repair} {
+# after it. ECO_EDIT_TCL names an edit of its own (the ECO test resizes a buffer with it).
+set edit [expr {[info exists ::env(ECO_EDIT_TCL)] ? $::env(ECO_EDIT_TCL) : ""}]
+if {$repair || $edit ne ""} {
   remove_fillers
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin 0.02 -skip_pin_swap
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  if {$edit ne ""} {
+    source $edit
+  }
+  if {$repair} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
   detailed_placement
   check_placement
 }
 
 # TOUCHED NETS
-set touched 0
+set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -99,33 +119,40 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr touched
+  lappend touched $name
 }
-utl::info FLW 941 "$touched nets changed by the repair."
+utl::info FLW 941 "[llength $touched] nets changed by the edits: [lrange [lsort $touched] 0 19]"
 
-# An untouched layout keeps its routing as it is.
-if {$touched > 0} {
-  # The router cannot read back its own diagonal patches at the off-grid SRAM and port pins
-  # (DRT-1010), and with the rest of the old wires in place it met them as hundreds of thousands
-  # of violations, so every signal net is routed again from the new global routes.
-  set rerouted 0
+# An untouched layout keeps its routing as it is. Every other net keeps its wires, and the router
+# only routes the nets without one in its first passes.
+if {[llength $touched] > 0} {
+  global_route -end_incremental
+
+  # CLOCK TRUNK RULES
+  # Read back from the database, the trunk nets' pin vias break their own double spacing against
+  # the fingers of the buf_16 outputs (20 Metal1 markers on route-2 with nothing edited), and the
+  # router reroutes parts of the trunks to clear them. The rules are taken off the nets that keep
+  # their wires for the routing and put back after it. The rules only double the spacing, so those
+  # wires stay as they are, but a new wire can pass a trunk at the default spacing.
+  set held_rules {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set held_rules [$net getName] $rule
+      $net setNonDefaultRule NULL
     }
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
-  utl::info FLW 942 "$rerouted signal nets routed again."
 
   # ROUTING
-  global_route -end_incremental
   set_thread_count $::env(NUM_CORES)
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
   if {[repair_antennas]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  dict for {name rule} $held_rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
 
   # UNROUTED NETS
   set unrouted {}
@@ -143,7 +170,7 @@ if {$touched > 0} {
 }
 
 # FILL AND SUPPLIES
-if {$repair} {
+if {$repair || $edit ne ""} {
   filler_placement $::env(FILL_CELLS)
 }
 global_connect

@@ -10,7 +10,7 @@ stamp=$work/stamps/eco
 orfs="make -j1 -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/$work FLOW_VARIANT=eco"
 
 [ -f "$base/5_route.odb" ] || { echo "eco: no routed database $base/5_route.odb"; exit 1; }
-now=$(cat "$base/5_route.odb" flow/eco.tcl flow/backend.mk | sha256sum | cut -d' ' -f1)
+now=$(cat "$base/5_route.odb" flow/eco.tcl flow/global_route.tcl flow/backend.mk | sha256sum | cut -d' ' -f1)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$now" ] && [ -f "$eco/6_final.gds" ]; then
   echo "eco: unchanged inputs, results kept"
   exit 0
