@@ -9,28 +9,30 @@ the south-east corner.
 Outline
 -------
 
-The outline is sized from the synthesized netlist at 53% starting utilization, cells and macros counted,
-with an aspect ratio of 1.5:1.
+The outline is fixed in the flow settings as explicit die and core areas, so that a change of synthesis
+or scan cannot move it. It was sized once, on run ``route-2``, by the flow's 53% starting utilization with
+the core at 1.5:1, and then frozen at what that run gave. The core's edges sit on the row and site grid
+(0.48 um sites, 3.78 um rows), 10.08 um in from the die's west edge and 11.34 um in from its south edge.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - standard cells after scan replacement (floorplan)
-     - about 1,114,000 um2
+   * - die (``DIE_AREA``)
+     - 2062.045 x 1381.430 um, 2.849 mm2
+   * - core (``CORE_AREA``)
+     - 10.08 to 2052.00 um by 11.34 to 1368.36 um, 2041.92 x 1357.02 um, 2.771 mm2, 1.50:1
    * - SRAM macros, five 416.64 x 118.78 and one 685.49 x 219.77
-     - 398,000 um2
-   * - die
-     - 2061.0 x 1380.8 um (2.846 mm2), 1.49:1
-   * - core margin
-     - 10 um
-   * - starting utilization
-     - 53.2%
+     - 398,093 um2
+   * - standard cells at the floorplan, after scan replacement, with taps and ties
+     - 1,115,344 um2 in 82,823 cells (run ``route-3``)
+   * - utilization of the core at the floorplan
+     - 54.6% (run ``route-3``)
 
-The figures are from run ``place-3`` (runs/README.rst). They replace the plan's estimate of about
-500,000 um2 of cells, which assumed about 32,000 cells; the first synthesis gave 72,986 logic cells with
-four lanes (runs/first-synthesis.rst).
+The specification's goal on the die area is at most 2,849,000 um2, and the die is 2,848,572 um2. The
+plan's estimate of about 32,000 cells would have needed about 500,000 um2 of cells. The Barnaul-FBC
+specification, section Size, counts the cells of the frozen RTL by unit.
 
 Macros
 ------
@@ -100,10 +102,16 @@ taken off their nets before the tree is built, because the tree builder would gi
 their own and delay it to the registers' latency. After the tree is built, each SRAM clock pin goes on
 a twin of the leaf buffer nearest the pin among the leaves of its own registers (the capture registers
 of the history's read port, the launching registers elsewhere), or of the nearest leaf of the same
-clock where those lie over 200 um away. The twin is placed at the pin and drives it alone, so the SRAM
-clock comes slightly ahead of the registers on that leaf, which helps the SRAM input hold (review
-finding B2) and the read data (O7). The ECO stage moves ``B_CLK`` one level higher where its leaf buffer
-had no room for a twin.
+clock where those lie over 200 um away. Where that leaf's parent already drives eight pins, the twin
+copies the parent one level up instead. The twin is placed at the pin and drives it alone.
+
+Every SRAM pin whose read data are captured by registers must then arrive no later than the earliest of
+them, which keeps the read paths' setup (review finding O7) and the SRAM input hold (B2). The clock stage
+times each such pin at the placement estimate and feeds its twin one level higher while the pin is
+within 0.05 ns of its earliest capture register. On ``route-3`` this lifted the twins of the spectrum
+banks and ``u_tap_b`` two levels and that of ``u_tap_a`` one, and left every such pin 0.08 to 0.18 ns
+ahead at the estimate. The pattern
+bank's read data reach no register within two cells, so its pin keeps the leaf twin.
 
 The targets are 2.4 ns of insertion delay and 0.5 ns of skew at the slow corner, against limits of
 2.7 and 0.6 ns, and the port registers within 0.3 ns of the mean arrival. ``make clock-tree`` measures
