@@ -81,8 +81,8 @@ The grid has Metal1 rails and vertical TopMetal1 straps, with the block's supply
 Horizontal Metal5 straps cross each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). In the
 core the rails take via stacks straight from TopMetal1, because the grid generator cannot feed Metal1
 rails through horizontal Metal5 straps there (PDN-0179), so the plan's core Metal5 straps are left out.
-TopMetal2 is left to the top level. The static drop limit is 3% on each rail. Sign-off measured 0.05%
-on VDD and 0.06% on VSS on run ``route-2``, fed over the block pins on TopMetal1, so the top level's grid
+TopMetal2 is left to the top level. The static drop limit is 3% on each rail. Sign-off measured 0.105%
+on VDD and 0.054% on VSS on run ``route-3``, fed over the block pins on TopMetal1, so the top level's grid
 and pads take nearly all of the budget.
 
 Signals route on Metal2 to Metal5; Metal1 carries only the cells' own wiring and the rails.
@@ -110,12 +110,15 @@ them, which keeps the read paths' setup (review finding O7) and the SRAM input h
 times each such pin at the placement estimate and feeds its twin one level higher while the pin is
 within 0.05 ns of its earliest capture register. On ``route-3`` this lifted the twins of the spectrum
 banks and ``u_tap_b`` two levels and that of ``u_tap_a`` one, and left every such pin 0.08 to 0.18 ns
-ahead at the estimate. The pattern
-bank's read data reach no register within two cells, so its pin keeps the leaf twin.
+ahead at the estimate. The pattern bank's read data reach no register within two cells, so its pin keeps
+the leaf twin.
 
 The targets are 2.4 ns of insertion delay and 0.5 ns of skew at the slow corner, against limits of
 2.7 and 0.6 ns, and the port registers within 0.3 ns of the mean arrival. ``make clock-tree`` measures
-them on the routed layout at every corner and mode (runs/route-second.rst).
+them on the routed layout at every corner and mode. On route-3 the slow corner gave 1.898 ns of
+insertion and 0.452 ns of skew over flip-flops and SRAM clock pins, the earliest sink being the lifted
+twin of ``u_tap_b``, and ``B_CLK`` came 0.157 ns ahead of its earliest capture register
+(runs/route-third.rst).
 
 The plan's own trunk on Metal5 and Metal4 at double width and spacing was not built. The tree builder's
 trunk meets the insertion and skew targets with room, so it was left as the builder draws it.

@@ -5,8 +5,8 @@ The block is hardened flat and handed to the chip's top level as a hard macro of
 with its six SRAMs inside. Its ports, registers and link words are in the Barnaul-FBC interface
 description. These notes give what the top needs to place, connect and time it.
 
-Every figure below comes from the signed layout, run eco-2 (commit dae5f1d), and names that run. The
-layout is being rebuilt, so the figures will move. This command prints the clock, port, strap, pin and
+Every figure below comes from the signed layout, run route-3 (the flow's finish, which the ECO stage
+left unchanged; ``make signoff`` at commit 978ec5e), and names that run. This command prints the clock, port, strap, pin and
 chain figures again from any routed database (DB, default the ECO variant's ``6_final.odb``), on two
 threads and without writing into the flow's folders::
 
@@ -51,7 +51,7 @@ capacitance by 1.12 and 0.88, as sign-off does.
 Pins
 ----
 
-Figures from eco-2.
+Figures from route-3.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ with routed parasitics, in ``func``. The sinks are every flip-flop and SRAM cloc
 over the flip-flops, midway between early and late arrival, and it is the reference of the port budgets
 below.
 
-.. list-table:: Clock insertion delay in ns, run eco-2
+.. list-table:: Clock insertion delay in ns, run route-3
    :header-rows: 1
 
    * - corner
@@ -95,32 +95,34 @@ below.
      - latest sink
      - mean over flip-flops
    * - slow (1.08 V, 125 C)
-     - 1.552
-     - 1.862
-     - 1.657
+     - 1.446
+     - 1.898
+     - 1.662
    * - fast (1.32 V, -40 C)
-     - 0.709
-     - 0.837
-     - 0.754
+     - 0.671
+     - 0.849
+     - 0.757
    * - typical (1.2 V, 25 C)
-     - 1.012
-     - 1.210
-     - 1.080
+     - 0.951
+     - 1.232
+     - 1.083
 
-The earliest sink is ``g_lane[3].u_lane.qi_high[10]`` and the latest
-``u_refresh.u_butterfly.m1_d_high[5]`` at every corner. The requirements allow at most 2.7 ns of insertion delay and 0.6 ns of skew, and the
-slow corner has 0.310 ns of skew.
+The earliest sink is the clock pin of ``u_tap_b``, whose twin buffer is fed two levels up the tree so
+that it comes ahead of its read-data capture registers, and the latest is
+``u_refresh.u_butterfly.m1_d_high[22]``, at every corner. The requirements allow at most 2.7 ns of
+insertion delay and 0.6 ns of skew, and the slow corner has 0.452 ns of skew over flip-flops and SRAM
+clock pins.
 
 Timing at the boundary
 ----------------------
 
 Each budget is the external delay that the SDC sets against the block's mean clock arrival (see the
 interface description, section Ports). At the slow corner an ``rx_*`` input must therefore arrive at the
-pin no later than 1.657 + 3.3 = 4.957 ns after the edge at ``clk``, and an ``out_*`` output gives the top
+pin no later than 1.662 + 3.3 = 4.962 ns after the edge at ``clk``, and an ``out_*`` output gives the top
 3.75 ns before the next edge at the mean arrival. The minimum external delay is 0, so the top holds each
 input until the mean arrival. The slack is what the block has left inside it with those budgets.
 
-.. list-table:: Worst slack in ns at the ports, ``func`` mode, run eco-2
+.. list-table:: Worst slack in ns at the ports, ``func`` mode, run route-3
    :header-rows: 1
 
    * - interface
@@ -129,20 +131,20 @@ input until the mean arrival. The slack is what the block has left inside it wit
      - hold slack, slow / fast / typical
    * - ``rx_*`` in
      - 3.3
-     - 2.598 / 3.980 / 3.479
-     - 0.503 / 0.101 / 0.241
+     - 2.731 / 4.041 / 3.562
+     - 0.547 / 0.108 / 0.264
    * - ``ref_*`` in
      - 4.2
-     - 1.207 / 2.919 / 2.306
-     - 0.776 / 0.253 / 0.444
+     - 1.442 / 3.009 / 2.444
+     - 0.693 / 0.150 / 0.343
    * - ``out_*`` out
      - 3.75
-     - 1.877 / 3.418 / 2.862
-     - 0.886 / 0.348 / 0.534
+     - 1.578 / 3.315 / 2.690
+     - 0.873 / 0.344 / 0.529
    * - ``alarm`` out
      - 4.5
-     - 2.669 / 3.219 / 3.027
-     - 0.606 / 0.232 / 0.359
+     - 2.737 / 3.241 / 3.069
+     - 0.567 / 0.220 / 0.338
 
 The test and scan ports take 30% of the period on the top's side. ``rst_n`` has no budget and is bounded
 at 8.0 ns to every register it reaches.
@@ -153,7 +155,7 @@ Power
 The block's grid is Metal1 rails fed by vertical TopMetal1 straps, with horizontal Metal5 straps over
 the SRAMs. The TopMetal1 straps are the block's supply pins. TopMetal2 carries nothing in the block.
 
-.. list-table:: TopMetal1 supply straps, run eco-2
+.. list-table:: TopMetal1 supply straps, run route-3
    :header-rows: 1
 
    * - net
@@ -184,10 +186,11 @@ analysis. The top's TopMetal2 straps keep
 TM2.bR), over the block as elsewhere.
 
 The requirements allow 3% of static drop on each rail for block and top together, since their drops
-add. The block measured 0.048% on ``VDD`` and 0.057% on ``VSS`` (eco-2, sign-off's static analysis with
-ideal supplies at the TopMetal1 pins). We keep 0.1% for the block, so the top's grid and pads may take
-up to 2.9% on each rail to the block's straps. Sign-off gave 75.1 mW for the block in the bench's
-workload at the typical corner (eco-2), of which 28.0 mW is in the clock tree.
+add. The block measured 0.105% on ``VDD`` and 0.054% on ``VSS`` (route-3, sign-off's static analysis with
+ideal supplies at the TopMetal1 pins). We keep 0.2% for the block, so the top's grid and pads may take
+up to 2.8% on each rail to the block's straps. Sign-off gave 75.1 mW for the block in the bench's
+workload at the typical corner (route-3), of which 28.0 mW is in the clock tree. The fill holds 64,760
+``sg13g2_decap_8`` and 18,566 ``sg13g2_decap_4`` cells across the core.
 
 Layers and keep-outs
 --------------------
@@ -202,7 +205,7 @@ Scan
 Every flip-flop is a scan flip-flop in one of eight chains, from ``scan_in[n]`` to ``scan_out[n]``. Each
 chain stays on one clock, so no chain crosses the refresh engine's clock gate.
 
-.. list-table:: Scan chains, run eco-2
+.. list-table:: Scan chains, run route-3
    :header-rows: 1
 
    * - chains

@@ -554,4 +554,4 @@ same value in two units and removes those whose outputs are unused at the top, s
 of lanes 0 to 2, so it has 28 fewer flip-flops (6,760 against 6,788).
 
 Neither count is the size of the layout, since the flow removes ABC's buffers and resizes the netlist
-after synthesis. The signed layout (run eco-2) holds 1.259 mm2 of standard cells.
+after synthesis. The signed layout (run route-3) holds 1.258 mm2 of standard cells.

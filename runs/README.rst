@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow on the whole design. WNS and TNS are setup at the slow corner in the
 ``func`` mode from ``scripts/placed_timing.tcl`` (placement parasitics, ideal clocks), after the clock
-tree with propagated clocks, for route-1 the flow's own report after routing, and for route-2 and
-eco-2 the worst of ``signoff`` over both modes and all corners.
+tree with propagated clocks, for route-1 the flow's own report after routing, and for route-2, eco-2
+and route-3 the worst of ``signoff`` over both modes and all corners.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +115,27 @@ eco-2 the worst of ``signoff`` over both modes and all corners.
      - 0 (deck with extra rules)
      - 5 buffers and 1 hold buffer added; ``B_CLK`` 0.155 ns ahead of its captures; 75.1 mW
 
+   * - signoff-oom
+     - e31e71e
+     - ``make signoff`` on route-3 with the earlier ECO script, and ``signoff run -D variant=base`` beside it
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not judged
+     - both ``signoff`` processes killed by the kernel for memory (about 6.5 GB each, with CI and an ECO
+       test running); base had passed 24 checks
+
+   * - route-3
+     - e31e71e
+     - synthesis to GDS from a clean checkout, ECO stage, whole ``make signoff``: SIGNOFF PASS
+     - +0.131
+     - 0
+     - +0.073 fast
+     - 0
+     - 0 (deck with extra rules)
+     - ECO changed nothing; 107 SRAM input buffers; decap fill; 75.1 mW
+
 Records:
 
 - first-synthesis.rst: the cell count and the choice of four lanes
@@ -124,6 +145,9 @@ Records:
 - route-first.rst: the first routed layout, its hold, slew, fanout and drop misses
 - clock-tree-second.rst: the tree of cts-2 and how its SRAM clock pins were placed
 - route-second.rst: the first full pass of the frozen RTL, its ECO stage and both sign-off runs
-- signoff-eco-2.txt: the log of ``make signoff`` on eco-2, the signed layout
+- route-third.rst: the clean-checkout run with the closure fixes in the flow, the ECO stage's
+  incremental route, and its sign-off run
+- signoff-eco-2.txt: the log of ``make signoff`` on eco-2
+- signoff-route-3.txt: the log of ``make signoff`` on route-3, the signed layout
 - signoff.csv: the main figures of that run, written by ``signoff run signoff/fbc.toml --record``
 - rtl-freeze.rst: the freeze, its last RTL changes and the outline
