@@ -136,6 +136,16 @@ and route-3 the worst of ``signoff`` over both modes and all corners.
      - 0 (deck with extra rules)
      - ECO changed nothing; 107 SRAM input buffers; decap fill; 75.1 mW
 
+   * - release-1.0
+     - e31e71e
+     - ``signoff run --release`` on route-3 (commit 4ab6b71): SIGNOFF PASS, 30 checks
+     - +0.131
+     - 0
+     - +0.073 fast
+     - 0
+     - 0 (main deck; a release of this size leaves the extra rules out)
+     - record within bounds (18 figures)
+
 Records:
 
 - first-synthesis.rst: the cell count and the choice of four lanes
@@ -149,5 +159,6 @@ Records:
   incremental route, and its sign-off run
 - signoff-eco-2.txt: the log of ``make signoff`` on eco-2
 - signoff-route-3.txt: the log of ``make signoff`` on route-3, the signed layout
+- signoff-release-1.0.txt: the log of ``signoff run --release`` on route-3
 - signoff.csv: the main figures of that run, written by ``signoff run signoff/fbc.toml --record``
 - rtl-freeze.rst: the freeze, its last RTL changes and the outline
