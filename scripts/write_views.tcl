@@ -72,7 +72,7 @@ if {$step eq "layout"} {
 # CONSTRAINTS OF A MODE
 # The three corners are loaded together, so that at_mean_arrival picks the register nearest the mean
 # clock arrival at every corner. write_sdc then names that pin, and the file needs neither the
-# sign-off helper nor MODE to be read.
+# procedures of the sign-off install nor MODE to be read.
 if {$step eq "constraints"} {
   define_corners slow typ fast
   foreach corner {slow typ fast} {
