@@ -20,7 +20,7 @@ hash_of() {
   cat $(ls $1 2>/dev/null) 2>/dev/null | sha256sum | cut -d' ' -f1
 }
 
-outputs_synth="1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc"
+outputs_synth="clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc"
 outputs_floorplan="2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc"
 outputs_place="3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc"
 outputs_cts="4_1_cts.odb 4_cts.odb 4_cts.sdc"
