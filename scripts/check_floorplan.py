@@ -1,4 +1,6 @@
 import argparse
+import bisect
+import collections
 import os
 import subprocess
 import sys
@@ -31,6 +33,10 @@ MACRO_MASTERS = {
     "u_spectrum_a": "RM_IHPSG13_1P_256x32_c2_bm_bist",
 }
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_NETS = ["VDD", "VSS"]
+STRAP_LAYER = "Metal5"
+STRAP_CUT = "TopVia1"
+UPPER_LAYER = "TopMetal1"
 SETTINGS = ["DIE_AREA", "CORE_AREA", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
             "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "PLACE_DENSITY"]
 
@@ -44,6 +50,10 @@ def miss(text):
 
 def passed(text):
     print("ok   " + text)
+
+
+def figure(text):
+    print("     " + text)
 
 
 def check(condition, text):
@@ -348,6 +358,210 @@ def check_layers(settings, block):
     check(not high, "signal wires on Metal1 to Metal5 only " + " ".join(sorted(high)[:8]))
 
 
+# CORE GRID
+def stripes(net, layer, horizontal):
+    found = []
+    for swire in net.getSWires():
+        for wire_box in swire.getWires():
+            if wire_box.isVia() or wire_box.getWireShapeType() != "STRIPE":
+                continue
+            if wire_box.getTechLayer().getName() != layer:
+                continue
+            if (wire_box.getDX() > wire_box.getDY()) == horizontal:
+                found.append(wire_box)
+    return found
+
+
+def inside(box, outer):
+    return box[0] >= outer[0] and box[1] >= outer[1] and box[2] <= outer[2] and box[3] <= outer[3]
+
+
+def free_spans(low, high, blocked):
+    spans = []
+    for start, end in sorted(blocked):
+        if start > low:
+            spans.append((low, min(start, high)))
+        low = max(low, end)
+    if high > low:
+        spans.append((low, high))
+    return [span for span in spans if span[1] > span[0]]
+
+
+def merged(intervals):
+    result = []
+    for start, end in sorted(intervals):
+        if result and start <= result[-1][1]:
+            result[-1][1] = max(result[-1][1], end)
+        else:
+            result.append([start, end])
+    return result
+
+
+def common_step(values):
+    steps = [round(b - a, 3) for a, b in zip(values, values[1:])]
+    return collections.Counter(steps).most_common(1)[0][0] if steps else None
+
+
+def cut_boxes(block):
+    layer_boxes = {}
+    cuts = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for wire_box in swire.getWires():
+                if not wire_box.isVia():
+                    continue
+                via = wire_box.getTechVia() or wire_box.getBlockVia()
+                if via.getName() not in layer_boxes:
+                    layer_boxes[via.getName()] = [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                                                  for box in via.getBoxes()
+                                                  if box.getTechLayer().getName() == STRAP_CUT]
+                x, y = wire_box.getViaXY()
+                for box in layer_boxes[via.getName()]:
+                    cut = [um(block, value) for value in (x + box[0], y + box[1], x + box[2], y + box[3])]
+                    cuts.append(((cut[0] + cut[2]) / 2, cut, net.getName()))
+    cuts.sort(key=lambda item: item[0])
+    return cuts
+
+
+def cuts_within(cuts, left, right):
+    centres = [item[0] for item in cuts]
+    return cuts[bisect.bisect_left(centres, left):bisect.bisect_right(centres, right)]
+
+
+def check_grid(settings, block):
+    core = box_um(block, block.getCoreArea())
+    halo_x = float(settings["MACRO_ROWS_HALO_X"])
+    halo_y = float(settings["MACRO_ROWS_HALO_Y"])
+    macros = [box_um(block, inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    # Rows stop at the placement keep-out, so no strap is needed within it
+    keep_outs = [[box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y] for box in macros]
+    row_height = um(block, block.getRows()[0].getSite().getHeight())
+
+    # Straps over an SRAM and its keep-out belong to the SRAM grid
+    straps = {}
+    uppers = {}
+    for name in SUPPLY_NETS:
+        net = block.findNet(name)
+        if net is None:
+            miss("%s net present" % name)
+            return
+        shapes = [box_um(block, box) for box in stripes(net, STRAP_LAYER, True)]
+        straps[name] = [box for box in shapes if not any(inside(box, keep_out) for keep_out in keep_outs)]
+        uppers[name] = sorted((box_um(block, box) for box in stripes(net, UPPER_LAYER, False)),
+                              key=lambda box: box[0])
+        check(straps[name], "%s has core %s straps (%d shapes, %d over the SRAMs)"
+              % (name, STRAP_LAYER, len(straps[name]), len(shapes) - len(straps[name])))
+        over = [box for box in straps[name] if any(overlap(box, macro) > 0 for macro in macros)]
+        check(not over, "%s core %s straps clear the SRAMs %s"
+              % (name, STRAP_LAYER, " ".join("y=%.2f" % box[1] for box in over[:5])))
+
+    # Gaps along each TopMetal1 strap
+    for name in SUPPLY_NETS:
+        centres = [(box[0] + box[2]) / 2 for box in uppers[name]]
+        pitch = common_step(centres)
+        if pitch is None:
+            miss("%s has %d %s straps, too few to set the strap pitch" % (name, len(centres), UPPER_LAYER))
+            continue
+        limit = pitch + row_height
+        worst = (0.0, None, None)
+        for x in centres:
+            blocked = [(box[1], box[3]) for box in keep_outs if box[0] <= x <= box[2]]
+            heights = sorted((box[1] + box[3]) / 2 for box in straps[name] if box[0] <= x <= box[2])
+            for low, high in free_spans(core[1], core[3], blocked):
+                points = [low] + [y for y in heights if low < y < high] + [high]
+                for below, above in zip(points, points[1:]):
+                    if above - below > worst[0]:
+                        worst = (above - below, x, below)
+        where = " at x=%.2f above y=%.2f" % (worst[1], worst[2]) if worst[1] is not None else ""
+        check(worst[0] <= limit,
+              "%s largest gap between core %s straps %.2f um%s, at most %.2f (%s pitch %.2f and one row)"
+              % (name, STRAP_LAYER, worst[0], where, limit, UPPER_LAYER, pitch))
+
+    # Straps across the core
+    for name in SUPPLY_NETS:
+        levels = collections.defaultdict(list)
+        for box in straps[name]:
+            levels[(round(box[1], 3), round(box[3], 3))].append((box[0], box[2]))
+        broken = []
+        for (bottom, top), segments in sorted(levels.items()):
+            blocked = [(box[0], box[2]) for box in keep_outs if box[1] < top and box[3] > bottom]
+            spans = merged(segments)
+            for low, high in free_spans(core[0], core[2], blocked):
+                crossing = [(box[0] + box[2]) / 2 for box in uppers[name]
+                            if box[1] <= bottom and box[3] >= top and low <= (box[0] + box[2]) / 2 <= high]
+                if not crossing:
+                    continue
+                start, end = min(crossing), max(crossing)
+                if not any(span[0] <= start and span[1] >= end for span in spans):
+                    broken.append("y=%.2f x=%.2f-%.2f" % (bottom, start, end))
+        check(not broken, "%s core %s straps run from the first to the last %s strap outside the SRAMs %s"
+              % (name, STRAP_LAYER, UPPER_LAYER, " ".join(broken[:4])))
+
+    # Vias at crossings
+    cuts = cut_boxes(block)
+    for name in SUPPLY_NETS:
+        crossings = 0
+        foreign = 0
+        missing = []
+        shorts = []
+        for other in SUPPLY_NETS:
+            for upper in uppers[other]:
+                nearby = cuts_within(cuts, upper[0], upper[2])
+                for strap in straps[name]:
+                    if overlap(strap, upper) <= 0:
+                        continue
+                    area = [max(strap[0], upper[0]), max(strap[1], upper[1]),
+                            min(strap[2], upper[2]), min(strap[3], upper[3])]
+                    found = [cut for _, cut, net_name in nearby
+                             if (net_name == name or other != name) and overlap(cut, area) > 0]
+                    where = "x=%.2f y=%.2f" % (area[0], area[1])
+                    if other == name:
+                        crossings += 1
+                        if not found:
+                            missing.append(where)
+                    else:
+                        foreign += 1
+                        if found:
+                            shorts.append(where)
+        check(crossings and not missing, "%s %s at %d of %d crossings of core %s and %s straps %s"
+              % (name, STRAP_CUT, crossings - len(missing), crossings, STRAP_LAYER, UPPER_LAYER,
+                 " ".join(missing[:4])))
+        check(not shorts, "%s at %d of %d crossings of %s core %s straps with %s straps of the other net %s"
+              % (STRAP_CUT, len(shorts), foreign, name, STRAP_LAYER, UPPER_LAYER, " ".join(shorts[:4])))
+
+    # Figures
+    for name in SUPPLY_NETS:
+        heights = sorted({round((box[1] + box[3]) / 2, 3) for box in straps[name]})
+        widths = sorted({round(box[3] - box[1], 3) for box in straps[name]})
+        steps = [round(b - a, 3) for a, b in zip(heights, heights[1:])]
+        pitch = "%.2f um (%.2f to %.2f)" % (common_step(heights), min(steps), max(steps)) if steps else "none"
+        figure("%s core %s straps: %d heights, %d shapes, width %s, pitch %s"
+               % (name, STRAP_LAYER, len(heights), len(straps[name]),
+                  " ".join("%.2f um" % width for width in widths) or "none", pitch))
+
+    layer = block.getDataBase().getTech().findLayer(STRAP_LAYER)
+    grid = block.findTrackGrid(layer)
+    tracks = [um(block, y) for y in grid.getGridY()] if grid else []
+    tracks = [y for y in tracks if core[1] <= y <= core[3]]
+    if not check(tracks, "%s track grid in the core (%d tracks)" % (STRAP_LAYER, len(tracks))):
+        return
+    taken = collections.defaultdict(list)
+    wire = um(block, layer.getWidth())
+    for box in straps["VDD"] + straps["VSS"]:
+        width = box[3] - box[1]
+        length = box[2] - box[0]
+        spacing = um(block, layer.getSpacing(int(round(width * block.getDbUnitsPerMicron())),
+                                             int(round(length * block.getDbUnitsPerMicron()))))
+        reach = width / 2 + spacing + wire / 2 - 1e-6
+        centre = (box[1] + box[3]) / 2
+        for index in range(bisect.bisect_right(tracks, centre - reach), bisect.bisect_left(tracks, centre + reach)):
+            taken[index].append((box[0], box[2]))
+    length = sum(span[1] - span[0] for spans in taken.values() for span in merged(spans))
+    figure("core %s straps take %d of %d %s tracks (%.1f%%), %.1f%% of the track length in the core"
+           % (STRAP_LAYER, len(taken), len(tracks), STRAP_LAYER, 100.0 * len(taken) / len(tracks),
+              100.0 * length / (len(tracks) * (core[2] - core[0]))))
+
+
 # SCAN
 def is_repeater(inst):
     name = inst.getMaster().getName()
@@ -461,6 +675,7 @@ def main():
         check_keep_outs(settings, db, block, macros)
         check_pins(block, macros)
     check_layers(settings, block)
+    check_grid(settings, block)
     check_scan(block)
 
     if misses:
