@@ -7,7 +7,7 @@ FINAL = build/flow/results/ihp-sg13g2/fbc/eco
 PYTHON ?= python3
 
 .PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish eco \
-        early check-floorplan check-placed reset-x scan-shift clock-tree eco-test signoff views check-views clean
+        early check-floorplan check-placed check-routed reset-x scan-shift clock-tree eco-test signoff views check-views clean
 
 all: eco views
 
@@ -48,6 +48,11 @@ check-floorplan: place
 check-placed: place
 	DB=$(RESULTS)/3_place.odb openroad -exit -no_splash scripts/check_placed.tcl
 
+# The layer plan and the core grid again, on the signed layout.
+check-routed: eco
+	openroad -exit -no_splash -python scripts/check_floorplan.py --config flow/config.mk \
+	  --routed $(FINAL)/6_final.odb
+
 # CONTINUOUS INTEGRATION
 # The function checks and the flow to placement run side by side (make -j4 ci): the flow takes
 # NUM_CORES threads and each sign-off check one job of its own.
@@ -76,6 +81,7 @@ signoff: eco
 	tests/reset_x/run.sh || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) clock-tree || status=1; \
+	$(MAKE) check-routed || status=1; \
 	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -665,9 +665,18 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--floorplan", default=RESULTS + "/2_floorplan.odb")
     parser.add_argument("--placed", default=RESULTS + "/3_place.odb")
+    parser.add_argument("--routed", help="check only the layer plan and the grid of a routed database")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
+    if args.routed:
+        db, block = load(args.routed)
+        check_layers(settings, block)
+        check_grid(settings, block)
+        if misses:
+            stop("FAIL, %d misses" % len(misses), 1)
+        stop("PASS", 0)
+
     check_outline(settings, args.floorplan)
     db, block = load(args.placed)
     macros = check_macros(block)
