@@ -350,31 +350,72 @@ flip point: the bank select of e flips for the first group whose first output in
 on sample indices. Disabling e cancels a pending flip, so a later swap command by the host is never
 undone. The new taps then stay in the shadow bank.
 
-Cycle budget:
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - cycles
-   * - forward transform, five memory passes of 512 cycles
-     - 2,560 and pipeline fill
-   * - pattern multiply
-     - inside the last forward pass
-   * - inverse transform, five memory passes
-     - 2,560 and pipeline fill
-   * - peak search
-     - inside the last inverse pass
-   * - window and tap update, 60 taps
-     - 120 to 400, depending on tap-bank access
-   * - total
-     - about 5,800, against 8,000
+Schedule and latency
+~~~~~~~~~~~~~~~~~~~~
 
 Each memory pass covers two radix-2 stages (a radix-2^2 pass), except one radix-2 pass in each
 transform. The two single-port spectrum banks split the points by the parity of the point's address
 (the exclusive-or of its nine bits), so the four points of every radix-2^2 butterfly and the two of
 every radix-2 butterfly lie two and one in each bank, and each bank reads and writes one word a cycle.
 A plain radix-2 design would need 9,216 cycles and miss the limit.
+
+The refresh latency counts from cycle L, in which the last captured sample leaves on ``out_*``, to the
+cycle in which the refresh-done word leaves. The engine runs a fixed schedule, so the latency is
+exactly 5,394 cycles when no other user takes a tap bank during the update and the word finds the
+status queue empty and the output link free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - last cycle
+   * - fold of the last sample: it enters the fold queue, and its spectrum word is read, captured,
+       added to and written
+     - 5
+     - L + 5
+   * - forward transform: four radix-2^2 passes and the radix-2 pass with the pattern multiply,
+       524 cycles each
+     - 2,620
+     - L + 2,625
+   * - inverse transform: the radix-2 pass and three radix-2^2 passes of 524 cycles, then the last
+       radix-2^2 pass with the peak search, 532 cycles
+     - 2,628
+     - L + 5,253
+   * - window and tap update, 60 taps
+     - 138
+     - L + 5,391
+   * - taps ready, refresh-done word written to the status queue
+     - 1
+     - L + 5,392
+   * - status queue to the output register
+     - 2
+     - L + 5,394
+   * - total
+     - 5,394
+     -
+
+A pass handles 128 butterflies of four points, one every four cycles, and needs 12 more cycles until
+its last butterfly is written, which gives 524 cycles. The last inverse pass takes 8 cycles more, for
+the magnitude and the compare of its last points. The update passes the taps through a ring of four
+words. A tap takes 9 cycles from the read of its window point to the write of its new value, and its
+ring word takes the next window point in the cycle after that write. The 60 taps therefore take 14
+rounds of 9 cycles and a last round of 12. The taps are ready 5,392 cycles after cycle L, well inside
+the limit of 8,000.
+
+The latency does not depend on the ensemble, its loop delay or step, the peak or the captured values.
+It depends on these, and on nothing else:
+
+- The fold of the last sample starts in cycle L + 1 only if the sample before it left at least four
+  cycles earlier. The five-cycle spacing that section Rotation requires ensures this.
+- The update reads the active bank of its ensemble and writes the shadow bank, with the lowest
+  priority on both (section Tap banks). A configuration tap word, a waiting ``TAP_READ`` or an FIR
+  group of any ensemble holds one of the two banks, and each cycle in which the update needs that bank
+  can then lengthen it. Because the cycle in which a group starts is not defined at the ports, the
+  latency while any ensemble is enabled and aligned is defined only as at least 5,394 cycles, with the
+  taps ready within the limit.
+- The word leaves in the first cycle from L + 5,394 on in which no cancelled sample leaves and no
+  earlier status word waits in the queue.
 
 Monitor
 -------

@@ -7,6 +7,11 @@ REGION = 170
 SKIP = 3160
 CAPTURE = 2048
 REFRESH_DEADLINE = 8000
+REFRESH_FOLD = 5        # last captured sample on out_* to the transform start
+REFRESH_PASS = 524      # 128 butterflies of four cycles and 12 cycles of pipeline
+REFRESH_PEAK_PASS = 532
+REFRESH_UPDATE = 138    # 60 taps through the ring of four
+REFRESH_LATENCY = REFRESH_FOLD + 9 * REFRESH_PASS + REFRESH_PEAK_PASS + REFRESH_UPDATE + 3
 TAP_READ_WAIT = 250     # cycles allowed for a TAP_READ to find a free bank cycle
 READ_WAIT = 4
 GROUP_ABANDON = 59
@@ -307,6 +312,7 @@ class FbcModel:
         self.suspended_from = None
         self.sequence = 0
         self.refresh_results = []
+        self.tap_writes = []
         self.activity = []
         self.counter_zero = [(0, "reset")]
         self.counter_reads = []
@@ -333,6 +339,7 @@ class FbcModel:
         self.capture_start = None
         self.capture = []
         self.refresh_result = None
+        self.refresh_record = None
 
     def apply_reset(self, time, length):
         if length < 2:
@@ -676,6 +683,7 @@ class FbcModel:
             elif address == 0x08:
                 word = (signed(data, 16), signed(ensemble.tap_low, 16))
                 self.tap_banks[ensemble.bank ^ 1][(tag << 6) | ensemble.tap_addr] = word
+                self.tap_writes.append(time + 3)
                 ensemble.tap_addr = (ensemble.tap_addr + 1) & 0x3F
             else:
                 ensemble.bank ^= 1
@@ -932,6 +940,8 @@ class FbcModel:
         ensemble.flip_from = None
         ensemble.pending_flip_window = (low, high)
         self.send(low, high, "refresh", ensemble.number, 0x80, peak)
+        self.refresh_record["word"] = self.status[-1]
+        self.refresh_record = None
         self.candidate = (ensemble.number + 1) % 3
         self.engine = "idle"
         self.refresh_result = None
@@ -977,9 +987,10 @@ class FbcModel:
             points = fold(self.capture)
             peak, shadow, cir = refresh_chain(points, self.pattern, active, ensemble.delay, ensemble.step)
             self.refresh_result = (peak, shadow)
-            self.refresh_results.append({"ensemble": ensemble.number, "end": leave, "peak": peak,
-                                         "active": active, "shadow": shadow, "cir": cir,
-                                         "points": points})
+            self.refresh_record = {"ensemble": ensemble.number, "end": leave, "peak": peak,
+                                   "active": active, "shadow": shadow, "cir": cir, "points": points,
+                                   "word": None, "leave": None, "exact": False}
+            self.refresh_results.append(self.refresh_record)
             self.engine = "computing"
             self.timeout_window = None
             self.done_window = (leave + 1, leave + REFRESH_DEADLINE)
@@ -1082,6 +1093,9 @@ class FbcModel:
         expected = [sample for sample in self.samples if not sample.omitted]
         for ordinal, sample in enumerate(expected):
             sample.ordinal = ordinal
+        for record in self.refresh_results:
+            if record["word"] is not None:
+                self.predict_refresh_word(record)
         status = self.order_status()
         alarms = []
         value = 0
@@ -1093,6 +1107,42 @@ class FbcModel:
                 alarms.append((sample.ordinal, new))
                 value = new
         return expected, status, alarms
+
+    def predict_refresh_word(self, record):
+        # The word leaves REFRESH_LATENCY cycles after the last captured sample, or in the first
+        # cycle after that without a sample. That is exact only while nothing of higher priority
+        # takes a tap bank during the update and no earlier status word can still wait.
+        busy = {sample.time + 2 for sample in self.samples}
+        earliest = record["end"] + REFRESH_LATENCY
+        leave = earliest
+        while leave in busy:
+            leave += 1
+        update_low = earliest - 3 - REFRESH_UPDATE - ACTIVITY_MARGIN
+        update_high = earliest - 3 + ACTIVITY_MARGIN
+        exact = True
+        for activity in self.activity:
+            if activity["low"] <= update_high and activity["high"] >= update_low:
+                exact = False
+        for write in self.tap_writes:
+            if update_low <= write <= update_high:
+                exact = False
+        for sample in self.samples:
+            if sample.omitted and earliest <= sample.time + 2 <= leave:
+                exact = False
+        ahead = sorted((other for other in self.status if other is not record["word"] and other.low <= leave),
+                       key=lambda other: (other.high, other.sequence))
+        last = None
+        for other in ahead:
+            if other.source == "tap" and other.low <= update_high and other.high >= update_low:
+                exact = False
+            out = other.high + 4 if last is None else max(other.high + 4, last + 1)
+            while out in busy:
+                out += 1
+            last = out
+        if last is not None and last >= earliest - 1:
+            exact = False
+        record["leave"] = leave
+        record["exact"] = exact
 
     def order_status(self):
         # Words of different sources must arise far apart, because their order is not defined.

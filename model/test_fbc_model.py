@@ -9,9 +9,9 @@ import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fbc_model import (FbcModel, ModelError, bin_of_carrier, bitrev9, cancel_part, control_fields, fold,
-                       forward_transform, inverse_transform, pattern_multiply, pattern_words,
-                       peak_index, refresh_chain, sat, twiddle_words)
+from fbc_model import (REFRESH_LATENCY, FbcModel, ModelError, bin_of_carrier, bitrev9, cancel_part,
+                       control_fields, fold, forward_transform, inverse_transform, pattern_multiply,
+                       pattern_words, peak_index, refresh_chain, sat, twiddle_words)
 
 
 def direct_output(rx, y, exponent):
@@ -249,8 +249,68 @@ def test_busy_counter():
     assert values[6] == 0, "BUSY_HI %s" % values[6]
 
 
+def test_refresh_latency():
+    period = 58.59375
+    rng = random.Random(8)
+    bits, words = memory(8)
+
+    def setup():
+        stimulus = []
+        cycle = 0
+
+        def control(tag, address, data):
+            nonlocal cycle
+            stimulus.append((cycle, 0, control_fields(tag, address, data & 0xFFFF)))
+            cycle += 1
+        control(3, 0x01, 0)
+        for address in range(152):
+            control(3, 0x02, words[address] & 0xFFFF)
+            control(3, 0x03, words[address] >> 16)
+        for ensemble in (0, 1):
+            control(ensemble, 0x06, 0)
+            for k in range(60):
+                control(ensemble, 0x07, rng.randint(0, 0xFFFF))
+                control(ensemble, 0x08, rng.randint(0, 0xFFFF))
+            control(ensemble, 0x09, 0)
+        control(0, 0x00, 1)
+        control(3, 0x00, 1)
+        return stimulus, cycle
+
+    # Ensemble 0 gets no reference, so no group runs and nothing else takes the tap banks.
+    lines = 10 + 3160 + 2048 + 200
+    times = [1000 + int(line * period) for line in range(lines)]
+    last = times[10 + 3160 + 2047]
+
+    def run(extra):
+        stimulus, cycle = setup()
+        for line in range(lines):
+            stimulus.append((times[line], 0, (0, int(line == 10), rng.randint(0, 4095), rng.randint(0, 4095))))
+        stimulus.append((last + 8010, 0, control_fields(3, 0x04, 0x014)))
+        stimulus += extra
+        model = FbcModel()
+        model.run(stimulus)
+        assert len(model.refresh_results) == 1, "%d refreshes" % len(model.refresh_results)
+        record = model.refresh_results[0]
+        assert record["end"] == last + 2, "capture ends at %d, last sample leaves at %d" % (record["end"], last + 2)
+        return record
+
+    record = run([])
+    assert REFRESH_LATENCY == 5394, "latency %d" % REFRESH_LATENCY
+    assert record["exact"] and record["leave"] == last + 2 + 5394, "word at %s" % record["leave"]
+
+    # A disabled ensemble's sample that leaves in that cycle moves the word on by one.
+    blocking = last + 5394
+    record = run([(blocking, 0, (1, 0, 5, 5))])
+    assert record["exact"] and record["leave"] == last + 2 + 5395, "word at %s" % record["leave"]
+
+    # A configuration tap word in the update takes a tap bank, so only the earliest cycle is known.
+    record = run([(last + 5330, 0, control_fields(1, 0x07, 1)), (last + 5331, 0, control_fields(1, 0x08, 1))])
+    assert not record["exact"] and record["leave"] == last + 2 + 5394, "word at %s" % record["leave"]
+
+
 TESTS = [test_output_rounding, test_transforms_against_numpy, test_delta_through_refresh,
-         test_refresh_moves_taps_toward_channel, test_peak_tie, test_mark_in_flight, test_busy_counter]
+         test_refresh_moves_taps_toward_channel, test_peak_tie, test_mark_in_flight, test_busy_counter,
+         test_refresh_latency]
 
 
 def main():

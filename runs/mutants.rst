@@ -90,6 +90,77 @@ both refresh runs fail:
 Mutant 94 stays far inside that bound. Only a cycle-exact refresh latency could catch it, and the
 specification gives the cycle budget of the refresh only as an estimate.
 
+Run on the working tree after commit a14af39
+--------------------------------------------
+
+This run is the mutant check on the working tree after commit a14af39, with the frozen RTL. It
+answers survivor 94 with an exact refresh latency. The specification (section Schedule and latency)
+now derives the latency from the engine's schedule. It counts 5 cycles for the fold of the last
+sample, 2,620 for the forward transform, 2,628 for the inverse transform, 138 for the tap update, 1 to
+queue the refresh-done word and 2 to reach ``out_*``, which makes 5,394 cycles from the last captured
+sample. The count is exact while no other user takes a tap bank during the update and the output link
+is free. We read it against the RTL in ``peak_tie`` and found 5,394 cycles, with the transform starting
+6 cycles and the tap update 5,254 cycles after the sample.
+
+The model predicts the cycle of every refresh-done word from this count. The refresh marker in the
+stimulus now carries the latency, as an exact value or, where a group may run during the update, as
+the earliest one. The testbench fails a run whose word leaves in another cycle than the exact one, or
+before the earliest one, and keeps the 8,000-cycle deadline. The check's own lines:
+
+::
+
+    PASS  mutants      2 of 2 items passed
+          all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+          control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before (b6c9330 tests)
+     - after
+   * - all modules
+     - 26 of 30
+     - 26 of 30
+   * - control
+     - 18 of 20
+     - 19 of 20
+
+Mutant 94 now fails ``peak_tie``, both in the check and on a copy of the RTL with the term
+``fold_phase != 2'd0`` removed from the gate enable:
+
+::
+
+    cycle 312844: no refresh-done word 5394 cycles after the last captured sample left at 307449
+    FIGURE refresh_cycles 5396
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``peak_tie``
+     - ``refresh``
+   * - frozen
+     - 5,394 cycles, due exactly 5,394, pass
+     - 5,787 cycles, due at least 5,394, pass
+   * - mutant 94
+     - 5,396 cycles, fail
+     - 5,787 cycles, pass
+
+In ``refresh`` all three ensembles run groups during the update, which takes 531 cycles there instead
+of 138 while it waits for the tap banks. The two cycles of the mutant are lost in those waits, and only
+the earliest cycle is known there, so that run cannot catch 94. The new comparisons were also run on
+cases with a wrong latency in the marker, and each failed the run:
+
+::
+
+    cycle 312843: refresh-done word 5394 cycles after the last captured sample left at 307449, expected 5395
+    cycle 313236: refresh-done word 5787 cycles after the last captured sample left at 307449, expected at least 5788
+
+The exact comparison covers only refreshes during which no ensemble is aligned, which is ``peak_tie``
+alone. With groups running, the latency is still checked only between its earliest value and the
+deadline.
+
 Survivors
 ---------
 
@@ -109,9 +180,6 @@ Survivors
      - ``grp_read`` also high at step 0
      - one stale history word enters the sample chain first and is pushed out before the first tap;
        the SRAM model returns the old word when both ports meet, so nothing else changes
-   * - 94 (control)
-     - the refresh gate ignores the folding phase
-     - the refresh ends up to two cycles later, inside the deadline
    * - 105 (control)
      - ``window_base`` reloaded on every cycle
      - it reloads the same value, because the peak and the delay cannot change during the update

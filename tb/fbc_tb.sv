@@ -124,6 +124,8 @@ module fbc_tb;
 
   int inflight_cycle [INFLIGHT_DEPTH];
   bit inflight_mark [INFLIGHT_DEPTH];
+  int inflight_latency [INFLIGHT_DEPTH];
+  bit inflight_exact [INFLIGHT_DEPTH];
   int inflight_head = 0;
   int inflight_count = 0;
   int latency_first = -1;
@@ -142,6 +144,8 @@ module fbc_tb;
   bit refresh_waiting = 1'b0;
   bit refresh_late = 1'b0;
   int refresh_start = 0;
+  int refresh_latency = 0;    // cycles from the last captured sample to the done word
+  bit refresh_exact = 1'b0;   // else the earliest latency
   int refresh_marks = 0;
   int refresh_figures = 0;
 
@@ -254,13 +258,17 @@ module fbc_tb;
   endtask
 
   // RECEIVE SAMPLES IN FLIGHT
-  task automatic push_inflight(int cycle, bit mark);
+  task automatic push_inflight(int cycle, bit mark, int latency, bit exact);
+    int slot;
     if (inflight_count == INFLIGHT_DEPTH) begin
       flag(LINK, $sformatf("cycle %0d: more than %0d receive samples in flight", cycle, INFLIGHT_DEPTH));
       return;
     end
-    inflight_cycle[(inflight_head + inflight_count) % INFLIGHT_DEPTH] = cycle;
-    inflight_mark[(inflight_head + inflight_count) % INFLIGHT_DEPTH] = mark;
+    slot = (inflight_head + inflight_count) % INFLIGHT_DEPTH;
+    inflight_cycle[slot] = cycle;
+    inflight_mark[slot] = mark;
+    inflight_latency[slot] = latency;
+    inflight_exact[slot] = exact;
     inflight_count++;
   endtask
 
@@ -275,6 +283,8 @@ module fbc_tb;
       refresh_waiting = 1'b1;
       refresh_late = 1'b0;
       refresh_start = launch;
+      refresh_latency = inflight_latency[inflight_head];
+      refresh_exact = inflight_exact[inflight_head];
     end
     inflight_head = (inflight_head + 1) % INFLIGHT_DEPTH;
     inflight_count--;
@@ -298,6 +308,9 @@ module fbc_tb;
     bit has_reset;
     bit has_marker;
     bit accepted;
+    bit refresh_mark;
+    int marker_code;
+    int marker_value;
 
     rx_word = '0;
     marker_word = '0;
@@ -381,36 +394,43 @@ module fbc_tb;
       withheld_samples++;
     end
 
+    refresh_mark = 1'b0;
+    marker_code = int'(marker_word[7:0]);
+    marker_value = int'(marker_word[23:8]);
     if (has_marker) begin
-      case (marker_word[23:0])
-        24'd0: begin
+      case (marker_code)
+        0: begin
           end_cycle = next;
         end
-        24'd1: begin
+        1, 5: begin
           if (!accepted) begin
             flag(CASE, $sformatf("cycle %0d: refresh marker without an accepted rx sample", next));
           end
+          if (marker_value == 0 || marker_value > REFRESH_CYCLES + STATUS_PATH) begin
+            flag(CASE, $sformatf("cycle %0d: refresh marker with a latency of %0d cycles", next, marker_value));
+          end
+          refresh_mark = 1'b1;
           refresh_marks++;
         end
-        24'd2: begin
+        2: begin
           suspend_open = 1'b1;
           suspend_from = next;
         end
-        24'd3: begin
+        3: begin
           suspend_open = 1'b0;
           suspend_until = next + 2;
         end
-        24'd4: begin
+        4: begin
           print_cycles_per_output(next);
         end
         default: begin
-          flag(CASE, $sformatf("cycle %0d: unknown marker code %0d", next, marker_word[23:0]));
+          flag(CASE, $sformatf("cycle %0d: unknown marker code %0d", next, marker_code));
         end
       endcase
     end
 
     if (accepted) begin
-      push_inflight(next, has_marker && marker_word[23:0] == 24'd1);
+      push_inflight(next, refresh_mark, marker_value, marker_code == 1);
     end
   endtask
 
@@ -488,6 +508,13 @@ module fbc_tb;
       refresh_waiting = 1'b0;
       refresh_figures++;
       $display("FIGURE refresh_cycles %0d", launch - refresh_start);
+      if (launch - refresh_start < refresh_latency && refresh_exact) begin
+        flag(STATUS, $sformatf("cycle %0d: refresh-done word %0d cycles after the last captured sample left at %0d, expected %0d",
+                               launch, launch - refresh_start, refresh_start, refresh_latency));
+      end else if (launch - refresh_start < refresh_latency) begin
+        flag(STATUS, $sformatf("cycle %0d: refresh-done word %0d cycles after the last captured sample left at %0d, expected at least %0d",
+                               launch, launch - refresh_start, refresh_start, refresh_latency));
+      end
     end
 
     if (status_pointer >= expected_count) begin
@@ -529,6 +556,13 @@ module fbc_tb;
       end else begin
         take_sample(launch, seen);
       end
+    end
+
+    // The model gives the cycle of the refresh-done word when nothing else can delay it.
+    if (refresh_waiting && !refresh_late && refresh_exact && launch > refresh_start + refresh_latency) begin
+      refresh_late = 1'b1;
+      flag(STATUS, $sformatf("cycle %0d: no refresh-done word %0d cycles after the last captured sample left at %0d",
+                             launch, refresh_latency, refresh_start));
     end
 
     // Status words leave in every cycle without a sample, so an idle output after the

@@ -164,8 +164,25 @@ class Case:
         self.result = (stimulus, samples, status, alarms)
         return model
 
+    def refresh_markers(self, stimulus):
+        # A refresh marker carries the latency of its refresh-done word: code 1 when the model
+        # gives its cycle exactly, code 5 when it gives only the earliest cycle.
+        results = {record["end"]: record for record in self.model.refresh_results if record["word"] is not None}
+        words = []
+        for cycle, port, fields in stimulus:
+            if port == 3 and fields == 1:
+                record = results.get(cycle + 2)
+                if record is None:
+                    raise SystemExit("%s: no refresh ends with the sample marked at %d" % (self.name, cycle))
+                latency = record["leave"] - record["end"]
+                fields = (latency << 8) | (1 if record["exact"] else 5)
+                self.notes.append("refresh word %s at +%d" % ("exactly" if record["exact"] else "earliest", latency))
+            words.append((cycle, port, fields))
+        return words
+
     def write(self, root):
         stimulus, samples, status, alarms = self.result
+        stimulus = self.refresh_markers(stimulus)
         if stimulus[-1][1:] != (3, 0):
             raise SystemExit("%s: the last stimulus word is not the end-of-test marker" % self.name)
         folder = os.path.join(root, self.name)
