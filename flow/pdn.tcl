@@ -17,16 +17,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # generator drops the TopMetal1 stack of a rail that lies under a Metal5 strap: such a rail would
 # have no feed at all (PDN-0179, "Unable to repair all channels"). The Metal5 straps therefore lie
 # on row midlines, between two rails, and join the TopMetal1 straps of their net at every crossing
-# (and the SRAM grid, which also ends on TopMetal1). At 1.4 um a strap still clears the stacks on
-# the rails beside it; at 1.5 um the generator removes those stacks for spacing.
+# (and the SRAM grid, which also ends on TopMetal1).
 set block [ord::get_db_block]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set tm1_pitch 75.6
 set m5_width 1.4
-# One strap of each net every 20 rows (the TopMetal1 pitch), the first on the midline of row 5
-# and the second net's nine rows above it.
+# One strap of each net every 20 rows (the TopMetal1 pitch), the first centred on the midline of
+# row 5 and the second net's nine rows above it. The offset places a strap's centre, the spacing
+# is edge to edge.
 set m5_pitch [expr {20 * $row_height}]
-set m5_offset [expr {5.5 * $row_height - $m5_width / 2.0}]
+set m5_offset [expr {5.5 * $row_height}]
 set m5_spacing [expr {9 * $row_height - $m5_width}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
