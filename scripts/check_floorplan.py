@@ -1,6 +1,7 @@
 import argparse
 import bisect
 import collections
+import math
 import os
 import subprocess
 import sys
@@ -37,6 +38,7 @@ SUPPLY_NETS = ["VDD", "VSS"]
 STRAP_LAYER = "Metal5"
 STRAP_CUT = "TopVia1"
 UPPER_LAYER = "TopMetal1"
+CLEARANCE_REACH_UM = 2.0
 SETTINGS = ["DIE_AREA", "CORE_AREA", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
             "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "PLACE_DENSITY"]
 
@@ -562,6 +564,120 @@ def check_grid(settings, block):
               100.0 * length / (len(tracks) * (core[2] - core[0]))))
 
 
+# CLEARANCE BETWEEN THE NETS
+def supply_shapes(block, net, layer_name):
+    shapes = []
+    via_boxes = {}
+    for swire in net.getSWires():
+        for wire_box in swire.getWires():
+            if not wire_box.isVia():
+                if wire_box.getTechLayer().getName() == layer_name:
+                    kind = {"STRIPE": "strap", "DRCFILL": "pad"}.get(wire_box.getWireShapeType(),
+                                                                   wire_box.getWireShapeType().lower())
+                    shapes.append((wire_box.xMin(), wire_box.yMin(), wire_box.xMax(), wire_box.yMax(), kind))
+                continue
+            via = wire_box.getTechVia() or wire_box.getBlockVia()
+            if via.getName() not in via_boxes:
+                via_boxes[via.getName()] = [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                                            for box in via.getBoxes()
+                                            if box.getTechLayer().getName() == layer_name]
+            x, y = wire_box.getViaXY()
+            for box in via_boxes[via.getName()]:
+                shapes.append((x + box[0], y + box[1], x + box[2], y + box[3], via.getName()))
+    return shapes
+
+
+def shape_at(block, box):
+    return "(%.2f %.2f %.2f %.2f)" % tuple(um(block, value) for value in box[:4])
+
+
+def check_clearance(block):
+    layer = block.getDataBase().getTech().findLayer(STRAP_LAYER)
+    dbu = block.getDbUnitsPerMicron()
+    shapes = {}
+    for name in SUPPLY_NETS:
+        net = block.findNet(name)
+        if net is None:
+            miss("%s net present" % name)
+            return
+        # Routed wiring on a supply net is not read, so it fails the check rather than pass unseen
+        if not check(net.getWire() is None, "%s has special wiring only" % name):
+            return
+        shapes[name] = supply_shapes(block, net, STRAP_LAYER)
+        if not check(shapes[name], "%s has %d %s shapes" % (name, len(shapes[name]), STRAP_LAYER)):
+            return
+
+    # Pairs within reach, bucketed by y
+    rules = {}
+
+    def spacing(width, length):
+        if (width, length) not in rules:
+            rules[(width, length)] = layer.getSpacing(width, length)
+        return rules[(width, length)]
+
+    largest = spacing(block.getDieArea().dx(), block.getDieArea().dx())
+    reach = max(largest, int(CLEARANCE_REACH_UM * dbu))
+    buckets = collections.defaultdict(list)
+    others = shapes[SUPPLY_NETS[1]]
+    for index, box in enumerate(others):
+        for bucket in range((box[1] - reach) // reach, (box[3] + reach) // reach + 1):
+            buckets[bucket].append(index)
+
+    under = 0
+    closest = None
+    worst = None
+    for box in shapes[SUPPLY_NETS[0]]:
+        width = min(box[2] - box[0], box[3] - box[1])
+        seen = set()
+        for bucket in range(box[1] // reach, box[3] // reach + 1):
+            for index in buckets.get(bucket, ()):
+                if index in seen:
+                    continue
+                seen.add(index)
+                other = others[index]
+                gap_x = max(other[0] - box[2], box[0] - other[2])
+                gap_y = max(other[1] - box[3], box[1] - other[3])
+                if gap_x >= reach or gap_y >= reach:
+                    continue
+                if gap_x < 0 and gap_y < 0:
+                    distance = 0.0
+                    length = 0
+                elif gap_x < 0:
+                    distance = float(gap_y)
+                    length = -gap_x
+                elif gap_y < 0:
+                    distance = float(gap_x)
+                    length = -gap_y
+                else:
+                    distance = math.hypot(gap_x, gap_y)
+                    length = 0
+                limit = spacing(max(width, min(other[2] - other[0], other[3] - other[1])), length)
+                pair = (distance, limit, box, other)
+                if distance < limit:
+                    under += 1
+                if closest is None or distance < closest[0]:
+                    closest = pair
+                if worst is None or distance - limit < worst[0] - worst[1]:
+                    worst = pair
+
+    def describe(pair):
+        distance, limit, box, other = pair
+        return "%.3f um (limit %.2f) between %s %s at %s and %s %s at %s" % (
+            um(block, distance), um(block, limit), SUPPLY_NETS[0], box[4], shape_at(block, box),
+            SUPPLY_NETS[1], other[4], shape_at(block, other))
+
+    if worst is None:
+        passed("no %s shape of %s within %.2f um of one of %s" % (STRAP_LAYER, SUPPLY_NETS[0],
+                                                                   um(block, reach), SUPPLY_NETS[1]))
+        figure("smallest %s clearance between %s and %s over %.2f um"
+               % (STRAP_LAYER, SUPPLY_NETS[0], SUPPLY_NETS[1], um(block, reach)))
+        return
+    check(under == 0, "%d pairs of %s and %s %s shapes under the spacing rule, tightest %s"
+          % (under, SUPPLY_NETS[0], SUPPLY_NETS[1], STRAP_LAYER, describe(worst)))
+    figure("smallest %s clearance between %s and %s %s" % (STRAP_LAYER, SUPPLY_NETS[0], SUPPLY_NETS[1],
+                                                           describe(closest)))
+
+
 # SCAN
 def is_repeater(inst):
     name = inst.getMaster().getName()
@@ -673,6 +789,7 @@ def main():
         db, block = load(args.routed)
         check_layers(settings, block)
         check_grid(settings, block)
+        check_clearance(block)
         if misses:
             stop("FAIL, %d misses" % len(misses), 1)
         stop("PASS", 0)
@@ -685,6 +802,7 @@ def main():
         check_pins(block, macros)
     check_layers(settings, block)
     check_grid(settings, block)
+    check_clearance(block)
     check_scan(block)
 
     if misses:
