@@ -15,21 +15,31 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Extraction rewrites every wire of the block as an ordered tree, and the router cannot read those
 # trees back (a bend that ends in an extension becomes a diagonal wire, DRT-1010), so the copy is
 # extracted in an OpenROAD session of its own and the wires here stay as the router wrote them.
-# The kit's extraction rules hold one nominal corner, so both timing corners read the same file.
-set spef $::env(RESULTS_DIR)/5_0_routed.spef
+# The kit's extraction rules hold one nominal corner. Sign-off scales the extracted capacitance by
+# 1.12 at the slow corner and 0.88 at the fast one, and so does this stage: with the nominal file at
+# both corners it read setup 0.34 ns better than sign-off on route-3 and 0.32 ns on route-5, and it
+# passed route-5, which sign-off failed by 0.113 ns.
+set spef_slow $::env(RESULTS_DIR)/5_0_routed_slow.spef
+set spef_fast $::env(RESULTS_DIR)/5_0_routed_fast.spef
 set extraction $::env(OBJECTS_DIR)/eco_extract.tcl
 set script [open $extraction w]
 puts $script "read_db $::env(RESULTS_DIR)/5_0_routed.odb"
 puts $script "define_process_corner -ext_model_index 0 X"
 puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $script "write_spef $spef"
+puts $script "adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12"
+puts $script "write_spef $spef_slow"
+puts $script "adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]"
+puts $script "write_spef $spef_fast"
 close $script
-file delete $spef
+file delete $spef_slow $spef_fast
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $extraction >@ stdout 2>@ stderr
-if {![file exists $spef]} {
-  utl::error FLW 948 "Extraction of the routed copy wrote no $spef."
+foreach spef [list $spef_slow $spef_fast] {
+  if {![file exists $spef]} {
+    utl::error FLW 948 "Extraction of the routed copy wrote no $spef."
+  }
 }
-read_spef $spef
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
