@@ -77,15 +77,125 @@ Pins
 Power grid
 ----------
 
-The grid has Metal1 rails and vertical TopMetal1 straps, with the block's supply pins on TopMetal1.
-Horizontal Metal5 straps cross each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). In the
-core the rails take via stacks straight from TopMetal1, because the grid generator cannot feed Metal1
-rails through horizontal Metal5 straps there (PDN-0179), so the plan's core Metal5 straps are left out.
-TopMetal2 is left to the top level. The static drop limit is 3% on each rail. Sign-off measured 0.105%
-on VDD and 0.054% on VSS on run ``route-3``, fed over the block pins on TopMetal1, so the top level's grid
-and pads take nearly all of the budget.
+The grid has Metal1 rails under every row, horizontal Metal5 straps and vertical TopMetal1 straps. The
+TopMetal1 straps are the block's supply pins. TopMetal2 is left to the top level. The grid is built by
+flow/pdn.tcl.
 
-Signals route on Metal2 to Metal5; Metal1 carries only the cells' own wiring and the rails.
+.. list-table:: Core grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of each net
+     - position
+     - joined to
+   * - Metal1 rails
+     - horizontal
+     - 0.44 um
+     - 7.56 um (rails alternate every 3.78 um row)
+     - row edges
+     - a via stack to every TopMetal1 strap of the same net
+   * - Metal5 straps
+     - horizontal
+     - 1.4 um
+     - 75.6 um (20 rows)
+     - row midlines, ``VSS`` on row 5 and ``VDD`` nine rows above it
+     - a TopVia1 to every TopMetal1 strap of the same net
+   * - TopMetal1 straps
+     - vertical
+     - 4.0 um
+     - 75.6 um
+     - first ``VSS`` at x = 23.68 um, first ``VDD`` at 61.48 um
+     - block pins
+   * - Metal5 over the SRAMs
+     - horizontal
+     - 2.0 um
+     - 20 um
+     - over each SRAM and its 2 um halo
+     - each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and TopMetal1
+
+The rails take their current from the TopMetal1 straps through via stacks, as in release 1.0 (4,131
+stacks on ``VDD`` and 4,125 on ``VSS``). Metal5 runs parallel to the rails, so a Metal5 strap could feed
+only the rail right under it, and only through via stacks along that rail, where they would block the
+Metal2 to Metal4 tracks that cross the row edge. The grid generator places no via between two parallel
+shapes, and it drops the TopMetal1 stack of any rail that lies under a Metal5 strap. After placing the
+vias it looks for rails that have no via above them and tries to add a repair strap over each one.
+Where it cannot, it stops with PDN-0179 ("Unable to repair all channels"). Release 1.0 gave that error
+as its reason for leaving the core Metal5 straps out.
+
+The straps therefore lie centred on row midlines, between two rails, and keep 0.88 um from the 0.62 um
+Metal5 pads of the stacks on the rails beside them. The generator's offset places a strap's centre, not
+its edge. The first routed run with these straps (``route-4``) had them 0.7 um low, 0.18 um from the
+pads of the other net, which breaks the Metal5 spacing of 0.21 um. It was found while that run's
+sign-off was starting, and the run was stopped (runs/grid-metal5.rst).
+
+The Metal5 straps tie the TopMetal1 straps of each net together every 75.6 um and join the SRAM grid
+through them. A 75.6 um length of a 1.4 um Metal5 strap has about 5.6 ohm (0.103 ohm per square),
+against 0.4 ohm for the same length of TopMetal1 strap, so the straps carry only a small part of the
+current, and a wider strap would buy little. We kept them narrow because Metal5 carries the long
+horizontal routes of the lane area (13.3% of its tracks in run ``route-3``). Their pitch is the
+TopMetal1 pitch, which gives each net a square mesh. They take 144 of the core's 3,232 Metal5 tracks
+(4.5%, four tracks a strap). At global routing of run ``route-4`` the Metal5 capacity fell by 4.5% and
+its use rose to 14.4%, with no overflow on any layer and no loss of slack at the estimate.
+
+``make check-floorplan`` (placed design) and ``make check-routed`` (signed layout) check that both nets
+have core Metal5 straps at most one pitch and a row apart, that each runs from the first to the last
+TopMetal1 strap of its net outside the SRAMs, that every crossing with a TopMetal1 strap of the same
+net has a TopVia1, and that no Metal5 shape of one supply net comes closer to the other's than the
+spacing rule.
+
+Sign-off computes the static drop with ideal supplies on the 27 TopMetal1 pin shapes of each net, and
+the limit is 3% on each rail. The block keeps 0.2% of it (Barnaul-FBC integration notes, section Power).
+
+.. list-table:: Static drop and its worst cell
+   :header-rows: 1
+
+   * - run
+     - rail
+     - drop
+     - worst cell
+     - location (um)
+   * - ``eco-2``
+     - ``VDD``
+     - 0.048% (0.574 mV)
+     - ``clkbuf_6_35_0_clk_regs``
+     - 949.2, 286.8
+   * - ``eco-2``
+     - ``VSS``
+     - 0.057% (0.678 mV)
+     - ``g_lane[0].u_lane.qi_high[19]``
+     - 2043.3, 169.8
+   * - ``route-3``
+     - ``VDD``
+     - 0.105% (1.261 mV)
+     - ``clkload107``
+     - 690.7, 165.9
+   * - ``route-3``
+     - ``VSS``
+     - 0.054% (0.646 mV)
+     - ``g_lane[0].u_lane.qi_high[19]``
+     - 2043.3, 169.8
+
+The drop of a layout with the core Metal5 straps has not been measured by sign-off yet.
+
+The ``VSS`` worst is at the east end of a row. The last ``VSS`` strap is at x = 1989 um, so the rail
+reaches the last 60 um of the row from one end only.
+
+The ``VDD`` figure doubled from ``eco-2`` to ``route-3`` because of the decap cells in the fill (64,760
+``sg13g2_decap_8`` and 18,566 ``sg13g2_decap_4``). The grid, layer resistances and feed points are the
+same in both runs, and so is the power (75.1 mW). The decaps carry no current in the analysis. The worst
+``route-3`` cell sits beside ``clkbuf_leaf_769_clk_regs`` (24.6 uW), 24 um from the nearest via stack,
+and its rail carries 19.4 uA there, about as much as in ``eco-2``, where the same place dropped 0.52 mV.
+The analysis joins each decap's Metal1 pin shapes into the rail, and along that rail 22 um of the 75.6
+um between two stacks is then modelled through decap pin shapes instead of the rail itself, against
+3 um in ``eco-2``. The resistor network of ``VDD`` grew from 439,858 to 881,481 elements. We ran sign-off's
+own analysis script again on the ``route-3`` database with the decaps removed and nothing else
+changed. It gave 0.572 mV on ``VDD`` and 0.678 mV on ``VSS``, the figures of ``eco-2``. The decaps only add
+Metal1 in parallel with the rails, so the ``route-3`` figure is pessimistic, and we quote it because
+sign-off judges it.
+
+Signals route on Metal2 to Metal5. Metal1 carries only the cells' own wiring and the rails.
 
 Clocking
 --------

@@ -149,6 +149,101 @@ input until the mean arrival. The slack is what the block has left inside it wit
 The test and scan ports take 30% of the period on the top's side. ``rst_n`` has no budget and is bounded
 at 8.0 ns to every register it reaches.
 
+Range of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views hold ``func`` mode at one operating point: every input driven by one ``sg13g2_buf_4``
+from an ideal edge, ``clk`` included. The view script records the slew that this driver gives at each
+port of the routed block and takes every arc at those slews. Setup and hold are single numbers, so a
+top-level timer uses them at any slew without warning, and only the clock-to-output delays are tables.
+The model carries no ``max_transition`` or ``max_capacitance`` on its pins.
+
+.. list-table:: Form and operating point of each arc, views of run route-3
+   :header-rows: 1
+
+   * - arc
+     - form
+     - slow
+     - typical
+     - fast
+   * - ``clk`` slew at the pin, under every arc
+     - one value for each edge
+     - 166.5 ps rise, 140.6 ps fall
+     - 100.7 ps rise, 81.4 ps fall
+     - 60.8 ps rise, 50.3 ps fall
+   * - setup and hold of ``rx_*`` and ``ref_*``
+     - scalar for each data edge
+     - data slew 32 to 66 ps
+     - 20 to 39 ps
+     - 13 to 25 ps
+   * - setup and hold of ``scan_in`` (``scan_en`` = 0)
+     - scalar for each data edge
+     - 33 to 219 ps
+     - 20 to 126 ps
+     - 14 to 70 ps
+   * - clock to ``out_*``, ``alarm``, ``scan_out``
+     - delay and output slew over the total load, seven points from 1 fF to the output buffer's
+       maximum capacitance (0.3 pF on ``buf_1``, 0.6 pF on ``buf_2``, 2.4 pF on ``buf_8``), one value
+       for early and late
+     - the same load axes at every corner
+     - as slow
+     - as slow
+   * - ``clk`` insertion, early and late
+     - scalar
+     - 1.282 and 1.713 ns
+     - 0.855 and 1.123 ns
+     - 0.613 and 0.783 ns
+
+The slew ranges cover the bits of each group, and each pin's own value is in
+``logs/input_slew_<corner>.tcl`` of the views folder. Setup and hold carry the block's 5% derate and no
+uncertainty. The clock-to-output and insertion values carry no derate and leave out the board driver,
+which with the late derate gives the 1.446 and 1.898 ns of the clock table above. The ``rst_n`` arc is
+not the 8.0 ns bound: the model writer turned that bound into an ordinary setup check against ``clk``,
+so the top bounds ``rst_n`` with its own constraint.
+
+Each output pin's capacitance is the block's own port net, up to 232 fF on ``out_*`` at the slow
+corner. The timer adds it to the top's load before it looks up the table, so the load that the top may
+add before the lookup leaves the table (and the output buffer exceeds its limit) is the axis end less
+that pin capacitance:
+
+.. list-table:: Largest load the top may add at an output, views of run route-3
+   :header-rows: 1
+
+   * - outputs
+     - slow
+     - typical
+     - fast
+     - limiting pin
+   * - ``out_*``
+     - 98 fF
+     - 120 fF
+     - 141 fF
+     - ``out_q[5]`` on ``sg13g2_buf_1``
+   * - ``alarm``
+     - 277 fF
+     - 279 fF
+     - 282 fF
+     - ``alarm[0]``
+   * - ``scan_out``
+     - 267 fF
+     - 271 fF
+     - 274 fF
+     - ``scan_out[6]``
+
+We timed the flat block (netlist, SPEF and ``fbc_func.sdc``) with the recorded slews replaced, to see
+what the scalar models miss. A slower data input costs setup and gains hold at about 0.5 ps per ps of
+extra slew (150 ps at every ``rx_*`` and ``ref_*`` input cost 40 to 72 ps of setup at the slow corner),
+and a faster one does the reverse (``scan_in`` at 50 ps lost up to 44 ps of hold). A ``clk`` slew of
+50 ps moved the insertion 48 to 53 ps earlier at the slow corner, and 300 ps moved it 45 to 50 ps later
+at both corners. The port budgets count from the registers and barely moved, but every fixed arc of the
+model is off by that change. The typical corner was not swept.
+
+The models therefore hold while each data and clock slew at the pins stays within 50 ps of the recorded
+value, which keeps the error under the 25 ps bar of the view checks, and while each output load stays
+within the table above. Outside that range the top adds these figures to its margins or asks for views
+written at its own drivers (the driving cell in the layout step of scripts/write_views.tcl). The
+``shift`` mode and the ``rst_n`` bound are timed from the netlist, SPEF and ``fbc_shift.sdc``.
+
 Power
 -----
 

@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow on the whole design. WNS and TNS are setup at the slow corner in the
 ``func`` mode from ``scripts/placed_timing.tcl`` (placement parasitics, ideal clocks), after the clock
-tree with propagated clocks, for route-1 the flow's own report after routing, and for route-2, eco-2
-and route-3 the worst of ``signoff`` over both modes and all corners.
+tree with propagated clocks, for route-1 the flow's own report after routing, and for route-2, eco-2,
+route-3 and route-5 the worst of ``signoff`` over both modes and all corners.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +146,39 @@ and route-3 the worst of ``signoff`` over both modes and all corners.
      - 0 (main deck; a release of this size leaves the extra rules out)
      - record within bounds (18 figures)
 
+   * - route-4
+     - e31e71e
+     - synthesis to GDS from a clean checkout (commit cb5928d) with core Metal5 straps, ECO stage; sign-off
+       started, stopped
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - straps 0.7 um off their row midlines, 0.18 um from the other net's Metal5 pads (spacing 0.21 um)
+
+   * - route-5
+     - e31e71e
+     - synthesis to GDS from a clean checkout (commit b23218b), straps centred, ECO stage; ``make signoff``
+       at fe708ee: setup failed, run stopped
+     - -0.113
+     - -0.29
+     - passed
+     - 0
+     - not run (stopped)
+     - the ECO stage had timed the layout 0.32 ns better than sign-off and repaired nothing
+
+   * - route-5 with ECO
+     - e31e71e
+     - route-5's stages reused, ECO stage with sign-off's capacitance scaling (commit febe79a), then
+       ``make signoff --record``
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - running when this table was written; the ECO stage now reads setup -0.113 ns, as sign-off did, and repairs it
+
 Records:
 
 - first-synthesis.rst: the cell count and the choice of four lanes
@@ -160,5 +193,7 @@ Records:
 - signoff-eco-2.txt: the log of ``make signoff`` on eco-2
 - signoff-route-3.txt: the log of ``make signoff`` on route-3, the signed layout
 - signoff-release-1.0.txt: the log of ``signoff run --release`` on route-3
-- signoff.csv: the main figures of that run, written by ``signoff run signoff/fbc.toml --record``
+- grid-metal5.rst: the core Metal5 straps, the grid generator's PDN-0179, route-4's misplaced straps,
+  route-5's setup miss and the ECO stage's capacitance scaling; route-5.png is route-5's routed picture
+- signoff.csv: the main figures of the last recorded run, written by ``signoff run signoff/fbc.toml --record``
 - rtl-freeze.rst: the freeze, its last RTL changes and the outline

@@ -1,0 +1,155 @@
+Core grid on Metal5
+===================
+
+Release 1.0 fed the rails from vertical TopMetal1 straps alone and had Metal5 straps only over the
+SRAMs, while the requirements put the grid on Metal5 and TopMetal1. Runs route-4 and route-5 add
+horizontal Metal5 straps of both nets across the core. The RTL is the frozen one of commit e31e71e and
+the outline is unchanged, so synthesis and placement give what they gave route-3. Every run here used
+8 threads.
+
+Grid generator probes
+---------------------
+
+We ran the grid generator alone on route-3's floorplan (after the tap stage) with Metal5 straps added
+to the core grid, 75.6 um apart for each net, and read what it built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal5 straps
+     - connects
+     - result
+   * - 2.0 um, over rails of their own net
+     - Metal1 to Metal5, Metal5 to TopMetal1, Metal1 to TopMetal1
+     - PDN-0179; the 36 rails under the straps have no via above them (PDN-0178 lists them)
+   * - 2.0 um, at arbitrary heights
+     - Metal5 to TopMetal1, Metal1 to TopMetal1
+     - PDN-0179; 36 rails left without a via
+   * - 1.4 um, between rails, 0.7 um below the row midlines (route-4)
+     - Metal5 to TopMetal1, Metal1 to TopMetal1
+     - built; every rail keeps its stacks (4,131 on ``VDD``, 4,125 on ``VSS``, as route-3), and 420 and
+       414 TopVia1 arrays join the straps to the TopMetal1 straps; too close to the rail stacks, see below
+   * - 1.5 um, placed as route-4
+     - the same
+     - 834 rail stacks removed for spacing, PDN-0179
+   * - 1.4 um, centred on the row midlines (route-5)
+     - the same
+     - built, with the same stacks and TopVia1 arrays; the closest Metal5 shapes of the two nets are
+       0.88 um apart
+
+PDN-0179 ("Unable to repair all channels") is raised after the vias are placed. The generator then
+looks for rails with no via above them and tries to add a repair strap over each one, and it stops
+where it cannot. A rail under a Metal5 strap has no crossing with it, since both run horizontally, and
+the generator places no TopMetal1 stack through the strap either.
+
+Route-4
+-------
+
+Route-4 ran from a clean checkout at commit cb5928d. At global routing it was judged against route-3:
+
+.. list-table:: Global routing (the flow's report, before and after repair at the global-route estimate)
+   :header-rows: 1
+
+   * - item
+     - route-3
+     - route-4
+   * - overflow
+     - none on any layer
+     - none on any layer
+   * - Metal5 capacity and use
+     - 648,062 tracks, 13.30%
+     - 619,131 tracks, 14.36%
+   * - Metal2, Metal3, Metal4 use
+     - 60.54%, 58.82%, 18.03%
+     - 60.26%, 58.35%, 18.43%
+   * - wire length
+     - 5,236,387 um
+     - 5,257,224 um
+   * - setup WNS before and after repair
+     - -0.703 ns, -0.04 ns
+     - -0.605 ns, -0.02 ns
+   * - hold after repair
+     - +0.11 ns
+     - +0.12 ns
+
+The straps took 4.5% of Metal5's capacity and cost nothing in timing, so the run went on to detailed
+routing. It routed with 0 violations (3.835 m of wire), and the ECO stage found no broken limit
+(``setup 0.323 ns, hold 0.076 ns``) and changed no net.
+
+The grid was wrong all the same. The generator's ``-offset`` places a strap's centre, and the script had
+given it the strap's lower edge, so every core strap lay 0.7 um below its row midline. Read from the
+routed database, each strap then came 0.18 um from the 0.62 um Metal5 pads of the other net's rail
+stacks, under the minimum spacing of 0.21 um:
+
+::
+
+    0.180 VDD STRIPE (59.48, 140.35) - (2029.08, 141.75)   VSS DRCFILL (399.69, 139.55) - (403.67, 140.17)
+
+We found it while the sign-off run of route-4 was in its first checks (reset, scan shift, clock tree and
+the floorplan check had passed) and stopped that run. The grid generator had not reported it, and
+neither had ``make check-floorplan``, which now also measures the clearance between the supply nets'
+Metal5 shapes. With the strap centred, the closest Metal5 shapes of the two nets are 0.88 um apart.
+
+Route-5
+-------
+
+Route-5 ran from a clean checkout at commit b23218b, with the straps centred. Synthesis, floorplan,
+placement and clock tree took 3 min 26 s, 47 s, 13 min 19 s and 4 min 14 s.
+
+.. list-table:: Global and detailed routing
+   :header-rows: 1
+
+   * - item
+     - route-3
+     - route-5
+   * - Metal5 capacity and use at global routing
+     - 648,062 tracks, 13.30%
+     - 619,610 tracks, 14.27%; no overflow on any layer
+   * - setup WNS at the global-route estimate, before and after repair
+     - -0.703 ns, -0.04 ns
+     - -0.741 ns, -0.04 ns
+   * - hold after repair
+     - +0.11 ns
+     - +0.12 ns
+   * - routing stage (8 threads)
+     - 57 min 40 s
+     - 63 min 36 s, with a CI run beside it for 20 minutes
+   * - router violations, final
+     - 0
+     - 0
+   * - wire
+     - 3,818,503 um (Metal5 615,399 um)
+     - 3,848,370 um (Metal5 626,944 um)
+
+The ECO stage reported ``0 slew, 0 capacitance, 0 fanout misses, setup 0.209 ns, hold 0.041 ns`` and
+changed nothing. The sign-off run that followed failed on setup alone, while the clock tree, reset,
+scan-shift and floorplan checks and every other sign-off check so far had passed:
+
+::
+
+    FAIL  slack        38 of 39 items passed, 257 s
+            fail setup/func/slow_1p08V_125C: -0.11316 ns (at least 0), u_ref_in.ref_pend_tag[1]$_DFF_PN0_/Q
+            to u_sched.wait_ref$_DFF_PN0_/D; 3 of 13781 endpoints miss, by 0.2907 ns in all
+
+The path crosses the scheduler through three weak cells on long nets: an ``o21ai_1`` on 58 fF (0.79 ns),
+a ``nor3_2`` on 87 fF (0.80 ns) and an ``a21o_2`` on 136 fF (0.49 ns). In route-3 the same three nets
+had 181, 191 and 17 um of half-perimeter, and in route-5 236, 292 and 550 um, so the cells were placed
+further apart. The routes follow their pins closely (routed length 1.02, 1.29 and 1.06 times the
+half-perimeter), so the grid cost no detour here. The straps take Metal5 tracks from the global router's
+estimate, which the placer reads, and the placement came out different, with this path longer.
+
+Such a miss is what the ECO stage is there to repair, but it timed the routed copy 0.32 ns better than
+sign-off did (0.209 ns against -0.113 ns), as it had on route-3 (0.467 ns against 0.131 ns). It read
+the kit's nominal extraction at both corners, and sign-off scales the capacitance by 1.12 at the slow
+corner and by 0.88 at the fast one. The stage now extracts once and writes both scaled files (commit
+febe79a). We stopped that sign-off run and ran ``make signoff SIGNOFF_ARGS=--record`` again in the same
+clone, which reused every flow stage and ran the ECO stage again.
+
+That run had not ended when this record was written.
+
+.. image:: route-5.png
+   :width: 600
+   :alt: route-5 routed, before the ECO stage's repair
+
+Route-5 routed, as the flow's finish left it: Metal3 in yellow, Metal4 in green, Metal5 in blue (the
+core straps among the signal routes), TopMetal1 in red.
