@@ -172,12 +172,13 @@ route-3 and route-5 the worst of ``signoff`` over both modes and all corners.
      - e31e71e
      - route-5's stages reused, ECO stage with sign-off's capacitance scaling (commit febe79a), then
        ``make signoff --record``
-     - not judged
-     - not judged
-     - not judged
+     - +0.038
      - 0
-     - not judged
-     - running when this table was written; the ECO stage now reads setup -0.113 ns, as sign-off did, and repairs it
+     - +0.0075 fast
+     - 0
+     - not ended when this table was written
+     - ECO stage: 11 buffers, 6 resized, 5 hold buffers, 104 nets rerouted; own checks and sign-off timing
+       pass, no verdict yet
 
 Records:
 

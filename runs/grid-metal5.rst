@@ -145,7 +145,39 @@ corner and by 0.88 at the fast one. The stage now extracts once and writes both 
 febe79a). We stopped that sign-off run and ran ``make signoff SIGNOFF_ARGS=--record`` again in the same
 clone, which reused every flow stage and ran the ECO stage again.
 
-That run had not ended when this record was written.
+The ECO stage then read the layout as sign-off had (``setup -0.113 ns, hold 0.008 ns``) and repaired
+it: 11 buffers in 18 nets from the design repair at its margins, 6 cells resized for setup (estimate
++0.027 ns at the end), 5 hold buffers, and one diode. It took the wires off the 104 nets whose pins
+changed or moved, and the router put them back with 0 violations, the other nets' wires kept. The
+stage took 46 minutes, 37 of them in the repair and routing.
+
+``make signoff SIGNOFF_ARGS=--record`` at commit febe79a, in the same clone, started at 01:23 UTC. By
+the time this record was written its own checks and the sign-off timing had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-5 with the ECO repair
+     - route-3
+   * - reset, scan shift, clock tree, layer plan (``make check-routed``)
+     - pass
+     - pass (``check-routed`` fails: no core Metal5 straps)
+   * - setup, worst
+     - +0.038 ns, func, slow: ``u_ref_in.ref_pend_tag[1]`` to ``u_sched.wait_ref``
+     - +0.131 ns
+   * - hold, worst
+     - +0.0075 ns, fast, both modes: ``u_config.pat_wr_data[29]`` to ``u_pattern``
+     - +0.073 ns
+   * - clock tree, slow corner
+     - insertion 1.898 ns, skew 0.344 ns; ``B_CLK`` 0.073 ns ahead of its capture at the fast corner
+     - 1.898 ns, 0.452 ns
+   * - slew, capacitance, fanout; structure, crossings, equivalence, mutants, grid, SDC checks
+     - pass
+     - pass
+
+DRC, LVS, IR drop, power and the gate-level runs had not ended, so the run has no verdict here. Both
+slacks are thin. The hold margin of the ECO stage left 7.5 ps at an SRAM data input.
 
 .. image:: route-5.png
    :width: 600
