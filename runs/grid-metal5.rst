@@ -151,8 +151,9 @@ it: 11 buffers in 18 nets from the design repair at its margins, 6 cells resized
 changed or moved, and the router put them back with 0 violations, the other nets' wires kept. The
 stage took 46 minutes, 37 of them in the repair and routing.
 
-``make signoff SIGNOFF_ARGS=--record`` at commit febe79a, in the same clone, started at 01:23 UTC. By
-the time this record was written its own checks and the sign-off timing had ended:
+``make signoff SIGNOFF_ARGS=--record`` at commit febe79a, in the same clone, ran the ECO stage first
+and began its checks 46 minutes later. By the time this record was written its own checks and the
+sign-off timing had ended:
 
 .. list-table::
    :header-rows: 1
