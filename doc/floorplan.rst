@@ -177,7 +177,12 @@ the limit is 3% on each rail. The block keeps 0.2% of it (Barnaul-FBC integratio
      - ``g_lane[0].u_lane.qi_high[19]``
      - 2043.3, 169.8
 
-The drop of a layout with the core Metal5 straps has not been measured by sign-off yet.
+On ``route-5``, the first layout with the core Metal5 straps, sign-off measured 0.100% (1.199 mV) on
+``VDD``, worst at ``clkbuf_7_93__f_clk_regs`` (1656.7, 354.8 um), and 0.061% (0.734 mV) on ``VSS``, worst at
+``clkbuf_4_14_0_clk_regs`` (1283.3, 1009.6 um), in its record run after the ECO repair, whose DRC had not
+ended when this was written. Both worst cells are clock buffers of about 40 uW on a rail 8 to 50 um from
+the nearest stack. The straps barely move the figure, because the drop is along the Metal1 rails
+between two stacks and the straps do not feed the rails.
 
 The ``VSS`` worst is at the east end of a row. The last ``VSS`` strap is at x = 1989 um, so the rail
 reaches the last 60 um of the row from one end only.

@@ -178,7 +178,7 @@ route-3 and route-5 the worst of ``signoff`` over both modes and all corners.
      - 0
      - not ended when this table was written
      - ECO stage: 11 buffers, 6 resized, 5 hold buffers, 104 nets rerouted; own checks and sign-off timing
-       pass, no verdict yet
+       pass, and so do gatesim, power, IR (0.100% / 0.061%) and LVS; routing and DRC not ended, no verdict
 
 Records:
 

@@ -177,8 +177,11 @@ sign-off timing had ended:
      - pass
      - pass
 
-DRC, LVS, IR drop, power and the gate-level runs had not ended, so the run has no verdict here. Both
-slacks are thin. The hold margin of the ECO stage left 7.5 ps at an SRAM data input.
+The gate-level runs (24 items), power, the RTL checks, IR drop and LVS passed next. IR drop was 0.100%
+on ``VDD`` (``clkbuf_7_93__f_clk_regs``) and 0.061% on ``VSS`` (``clkbuf_4_14_0_clk_regs``), against
+0.105% and 0.054% on route-3. The routing check and DRC with the kit's extra rules had not ended, so the
+run has no verdict here. Both slacks are thin. The hold margin of the ECO stage left 7.5 ps at an SRAM
+data input.
 
 .. image:: route-5.png
    :width: 600
