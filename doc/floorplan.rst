@@ -133,7 +133,7 @@ sign-off was starting, and the run was stopped (runs/grid-metal5.rst).
 The Metal5 straps tie the TopMetal1 straps of each net together every 75.6 um and join the SRAM grid
 through them. A 75.6 um length of a 1.4 um Metal5 strap has about 5.6 ohm (0.103 ohm per square),
 against 0.4 ohm for the same length of TopMetal1 strap, so the straps carry only a small part of the
-current, and a wider strap would buy little. We kept them narrow because Metal5 carries the long
+current, and a wider strap would buy little. They are narrow because Metal5 carries the long
 horizontal routes of the lane area (13.3% of its tracks in run ``route-3``). Their pitch is the
 TopMetal1 pitch, which gives each net a square mesh. They take 144 of the core's 3,232 Metal5 tracks
 (4.5%, four tracks a strap). At global routing of run ``route-4`` the Metal5 capacity fell by 4.5% and
@@ -194,10 +194,10 @@ same in both runs, and so is the power (75.1 mW). The decaps carry no current in
 and its rail carries 19.4 uA there, about as much as in ``eco-2``, where the same place dropped 0.52 mV.
 The analysis joins each decap's Metal1 pin shapes into the rail, and along that rail 22 um of the 75.6
 um between two stacks is then modelled through decap pin shapes instead of the rail itself, against
-3 um in ``eco-2``. The resistor network of ``VDD`` grew from 439,858 to 881,481 elements. We ran sign-off's
-own analysis script again on the ``route-3`` database with the decaps removed and nothing else
-changed. It gave 0.572 mV on ``VDD`` and 0.678 mV on ``VSS``, the figures of ``eco-2``. The decaps only add
-Metal1 in parallel with the rails, so the ``route-3`` figure is pessimistic, and we quote it because
+3 um in ``eco-2``. The resistor network of ``VDD`` grew from 439,858 to 881,481 elements. Sign-off's
+own analysis script, run again on the ``route-3`` database with the decaps removed and nothing else
+changed, gave 0.572 mV on ``VDD`` and 0.678 mV on ``VSS``, the figures of ``eco-2``. The decaps only add
+Metal1 in parallel with the rails, so the ``route-3`` figure is pessimistic; it is quoted because
 sign-off judges it.
 
 Signals route on Metal2 to Metal5. Metal1 carries only the cells' own wiring and the rails.

@@ -230,7 +230,7 @@ that pin capacitance:
      - 274 fF
      - ``scan_out[6]``
 
-We timed the flat block (netlist, SPEF and ``fbc_func.sdc``) with the recorded slews replaced, to see
+The flat block (netlist, SPEF and ``fbc_func.sdc``) was timed with the recorded slews replaced, to see
 what the scalar models miss. A slower data input costs setup and gains hold at about 0.5 ps per ps of
 extra slew (150 ps at every ``rx_*`` and ``ref_*`` input cost 40 to 72 ps of setup at the slow corner),
 and a faster one does the reverse (``scan_in`` at 50 ps lost up to 44 ps of hold). A ``clk`` slew of
@@ -282,7 +282,7 @@ TM2.bR), over the block as elsewhere.
 
 The requirements allow 3% of static drop on each rail for block and top together, since their drops
 add. The block measured 0.105% on ``VDD`` and 0.054% on ``VSS`` (route-3, sign-off's static analysis with
-ideal supplies at the TopMetal1 pins). We keep 0.2% for the block, so the top's grid and pads may take
+ideal supplies at the TopMetal1 pins). The block keeps 0.2% for itself, so the top's grid and pads may take
 up to 2.8% on each rail to the block's straps. Sign-off gave 75.1 mW for the block in the bench's
 workload at the typical corner (route-3), of which 28.0 mW is in the clock tree. The fill holds 64,760
 ``sg13g2_decap_8`` and 18,566 ``sg13g2_decap_4`` cells across the core.

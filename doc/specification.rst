@@ -7,7 +7,7 @@ output leaks back into the receive antenna. The block estimates that leakage wit
 per ensemble, driven by the transmit path's reference signal, and subtracts it. A refresh engine
 measures the residual leakage in the phase reference symbol of each ensemble in turn and steps the
 taps toward the loop's response. A monitor measures the output power at the start of each null symbol,
-where only our own delayed signal arrives, and raises an alarm to the gain controller.
+where only the repeater's own delayed signal arrives, and raises an alarm to the gain controller.
 
 The block is one flat level in IHP SG13G2 with one 120 MHz clock (``clk``, 8.333 ns). The ports,
 registers, control words and status words are in the Barnaul-FBC interface description. This document
@@ -190,7 +190,7 @@ arrives, which is ``D_e - T_e - L + 1`` periods after the arrival of its newest 
 second-newest sample arrives.
 
 The worst case has one group of another ensemble just started and one more with an earlier deadline
-waiting. Our group then finishes ``2 (60 + L) + (60 + L) + 8`` cycles after it became eligible, with 8
+waiting. The group then finishes ``2 (60 + L) + (60 + L) + 8`` cycles after it became eligible, with 8
 cycles of pipeline and rounding. The time available is ``(D_e - T_e - L + 2 - 1) * 58.6`` cycles after
 eligibility, the last period being lost to link phase.
 
@@ -464,7 +464,7 @@ gate takes ``scan_en`` on its test input, so its registers shift. In functional 
 Size
 ----
 
-We count cells from a synthesis of the frozen RTL with every module kept as its own level
+The cell counts come from a synthesis of the frozen RTL with every module kept as its own level
 (``scripts/size_by_unit.sh``). It runs the passes and settings of the flow's synthesis, with the
 slow-corner Liberty, ABC's area script and the 8.333 ns target, and differs only in that no module is
 flattened. The counts leave the six SRAM macros out. Buffers and ties are counted apart from the logic
@@ -577,8 +577,8 @@ The hierarchical total differs from a flat synthesis. The same passes run flat g
 and 83,653 buffers, close to the flow's own flat synthesis of the frozen RTL in run route-2 (77,312 logic
 cells). Run synth-1 gave 72,986 logic cells at commit 511ccb7, before the last RTL changes to the refresh
 engine, the receive path and the estimate lookup. Keeping the boundaries therefore adds about 28% of
-logic cells and removes nearly all of ABC's buffers. We read the cause from ABC's own reports in the
-synthesis logs. It is ABC's timing target:
+logic cells and removes nearly all of ABC's buffers. ABC's own reports in the
+synthesis logs give the cause. It is ABC's timing target:
 
 - When ABC cannot meet the 8.333 ns target in its own delay model, it holds the netlist that it maps to
   that netlist's slowest path, and maps every other path for area.

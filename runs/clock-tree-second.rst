@@ -6,7 +6,7 @@ project's hooks, and timed with ``scripts/placed_timing.tcl`` (TREE=1, placement
 The stock tree of cts-1 had two faults: 14 to 15 ``sg13g2_buf_16`` on every register path, and the six
 SRAM clock pins on a macro tree of their own that the tree builder delayed to 3.46 ns.
 
-We changed three things:
+Three things changed:
 
 - ``flow/pre_cts.tcl`` takes the seven SRAM clock pins off their nets before the tree is built, and
   ``flow/sram_clocks.tcl`` hangs each one on a twin of a leaf buffer after it. The leaf is the one nearest

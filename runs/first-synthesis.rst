@@ -33,7 +33,7 @@ The requirements estimate about 32,000 cells. Four lanes already give 72,986 log
 added moves the count further from that estimate: each lane costs about 6,100 cells (one complex 12 by 16
 multiply-accumulate with its pipeline). Four lanes are therefore nearest. They also meet the smallest
 loop delay, because the specification's deadline table gives a smallest supported D - T of 7 for four
-lanes, and the bench run ``stalls`` passes at D - T = 7 and 8 with the worst link phase. We keep four
+lanes, and the bench run ``stalls`` passes at D - T = 7 and 8 with the worst link phase. The design keeps four
 lanes.
 
 The count is well above the requirements' estimate, while the sign-off limits plan 64,000 cells and

@@ -10,8 +10,8 @@ the outline is unchanged, so synthesis and placement give what they gave route-3
 Grid generator probes
 ---------------------
 
-We ran the grid generator alone on route-3's floorplan (after the tap stage) with Metal5 straps added
-to the core grid, 75.6 um apart for each net, and read what it built:
+The grid generator ran alone on route-3's floorplan (after the tap stage) with Metal5 straps added
+to the core grid, 75.6 um apart for each net; what it built:
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +85,8 @@ stacks, under the minimum spacing of 0.21 um:
 
     0.180 VDD STRIPE (59.48, 140.35) - (2029.08, 141.75)   VSS DRCFILL (399.69, 139.55) - (403.67, 140.17)
 
-We found it while the sign-off run of route-4 was in its first checks (reset, scan shift, clock tree and
-the floorplan check had passed) and stopped that run. The grid generator had not reported it, and
+A geometric query found it while the sign-off run of route-4 was in its first checks (reset, scan shift, clock tree and
+the floorplan check had passed), and that run was stopped. The grid generator had not reported it, and
 neither had ``make check-floorplan``, which now also measures the clearance between the supply nets'
 Metal5 shapes. With the strap centred, the closest Metal5 shapes of the two nets are 0.88 um apart.
 
@@ -142,7 +142,7 @@ Such a miss is what the ECO stage is there to repair, but it timed the routed co
 sign-off did (0.209 ns against -0.113 ns), as it had on route-3 (0.467 ns against 0.131 ns). It read
 the kit's nominal extraction at both corners, and sign-off scales the capacitance by 1.12 at the slow
 corner and by 0.88 at the fast one. The stage now extracts once and writes both scaled files (commit
-febe79a). We stopped that sign-off run and ran ``make signoff SIGNOFF_ARGS=--record`` again in the same
+febe79a). That sign-off run was stopped, and ``make signoff SIGNOFF_ARGS=--record`` ran again in the same
 clone, which reused every flow stage and ran the ECO stage again.
 
 The ECO stage then read the layout as sign-off had (``setup -0.113 ns, hold 0.008 ns``) and repaired

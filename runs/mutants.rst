@@ -60,7 +60,7 @@ one out and adds one, and the last response waits in entry 4 while the flip word
     cycle 331896: status word 140 expected 48010010 seen 08830000
 
 The read chain is also meant to write a response while the entry before it still waits, around all
-eight entries, which covers the read source of the same fault in every entry. We did not run that as
+eight entries, which covers the read source of the same fault in every entry. That was not run as
 a mutant.
 
 Survivor 111 forced bit 2 of the busy counter. Every ``BUSY`` and ``OUTPUTS`` read was loose, because
@@ -99,7 +99,7 @@ now derives the latency from the engine's schedule. It counts 5 cycles for the f
 sample, 2,620 for the forward transform, 2,628 for the inverse transform, 138 for the tap update, 1 to
 queue the refresh-done word and 2 to reach ``out_*``, which makes 5,394 cycles from the last captured
 sample. The count is exact while no other user takes a tap bank during the update and the output link
-is free. We read it against the RTL in ``peak_tie`` and found 5,394 cycles, with the transform starting
+is free. Read against the RTL in ``peak_tie``, it came out at 5,394 cycles, with the transform starting
 6 cycles and the tap update 5,254 cycles after the sample.
 
 The model predicts the cycle of every refresh-done word from this count. The refresh marker in the
@@ -193,7 +193,7 @@ Survivor 15 and the gate activity
 The mutant check run again at b6c9330 gives the same figures (26 of 30 and 18 of 20) and the same six
 survivors.
 
-Survivor 15 can only be seen on the gated clock itself. We tried a testbench check that lets the gated
+Survivor 15 can only be seen on the gated clock itself. A testbench check was tried that lets the gated
 clock rise only within 6 edges after a sample leaves on ``out_*``, or from the last captured sample of a
 refresh until its refresh-done word leaves. Everywhere else the engine has nothing to fold or compute,
 whether it is idle, armed or skipping the null. The 6 edges cover the fold of one sample. The sample
@@ -240,7 +240,7 @@ idle.
 Other draws
 -----------
 
-To find weak tests we ran two other draws with ``--seed``, which judge the same tests with other
+To find weak tests, two other draws ran with ``--seed``, which judge the same tests with other
 mutants. Neither is part of the check.
 
 .. list-table::

@@ -20,8 +20,8 @@ stage::
                                       -0.589   slack (VIOLATED)
 
 The lookup selected the ensemble's 22-bit group counter by the sample's tag, compared it with the
-slot's group, and only then chose the estimate, so the tag register drove a long chain. We moved the
-subtraction behind the lookup: stage P now registers the sample and its estimate, and the subtraction
+slot's group, and only then chose the estimate, so the tag register drove a long chain. The
+subtraction moved behind the lookup: stage P now registers the sample and its estimate, and the subtraction
 and saturation run ahead of the output register. The latency stays at two edges.
 
 Run place-1 also showed the reset failing its bound in the ``shift`` mode by 8.76 ns, because the SDC gave
