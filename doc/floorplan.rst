@@ -179,8 +179,8 @@ the limit is 3% on each rail. The block keeps 0.2% of it (Barnaul-FBC integratio
 
 On ``route-5``, the first layout with the core Metal5 straps, sign-off measured 0.100% (1.199 mV) on
 ``VDD``, worst at ``clkbuf_7_93__f_clk_regs`` (1656.7, 354.8 um), and 0.061% (0.734 mV) on ``VSS``, worst at
-``clkbuf_4_14_0_clk_regs`` (1283.3, 1009.6 um), in its record run after the ECO repair, whose DRC had not
-ended when this was written. Both worst cells are clock buffers of about 40 uW on a rail 8 to 50 um from
+``clkbuf_4_14_0_clk_regs`` (1283.3, 1009.6 um), in its record run after the ECO repair (SIGNOFF PASS,
+runs/grid-metal5.rst). Both worst cells are clock buffers of about 40 uW on a rail 8 to 50 um from
 the nearest stack. The straps barely move the figure, because the drop is along the Metal1 rails
 between two stacks and the straps do not feed the rails.
 

@@ -5,9 +5,9 @@ The block is hardened flat and handed to the chip's top level as a hard macro of
 with its six SRAMs inside. Its ports, registers and link words are in the Barnaul-FBC interface
 description. These notes give what the top needs to place, connect and time it.
 
-Every figure below comes from the signed layout, run route-3 (the flow's finish, which the ECO stage
-left unchanged; ``make signoff`` at commit 978ec5e), and names that run. This command prints the clock, port, strap, pin and
-chain figures again from any routed database (DB, default the ECO variant's ``6_final.odb``), on two
+Every figure below comes from the signed layout of release 1.1, run route-5: the flow's finish at
+commit b23218b with the ECO stage's repair at commit febe79a (the ECO variant), and names that run.
+This command prints the clock, port, strap, pin and chain figures again from any routed database (DB, default the ECO variant's ``6_final.odb``), on two
 threads and without writing into the flow's folders::
 
     openroad -exit -no_splash scripts/integration_figures.tcl
@@ -51,7 +51,7 @@ capacitance by 1.12 and 0.88, as sign-off does.
 Pins
 ----
 
-Figures from route-3.
+Figures from route-5.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ with routed parasitics, in ``func``. The sinks are every flip-flop and SRAM cloc
 over the flip-flops, midway between early and late arrival, and it is the reference of the port budgets
 below.
 
-.. list-table:: Clock insertion delay in ns, run route-3
+.. list-table:: Clock insertion delay in ns, run route-5
    :header-rows: 1
 
    * - corner
@@ -95,34 +95,34 @@ below.
      - latest sink
      - mean over flip-flops
    * - slow (1.08 V, 125 C)
-     - 1.446
+     - 1.555
      - 1.898
-     - 1.662
+     - 1.680
    * - fast (1.32 V, -40 C)
-     - 0.671
-     - 0.849
-     - 0.757
+     - 0.704
+     - 0.863
+     - 0.770
    * - typical (1.2 V, 25 C)
-     - 0.951
-     - 1.232
-     - 1.083
+     - 1.017
+     - 1.241
+     - 1.099
 
-The earliest sink is the clock pin of ``u_tap_b``, whose twin buffer is fed two levels up the tree so
-that it comes ahead of its read-data capture registers, and the latest is
-``u_refresh.u_butterfly.m1_d_high[22]``, at every corner. The requirements allow at most 2.7 ns of
-insertion delay and 0.6 ns of skew, and the slow corner has 0.452 ns of skew over flip-flops and SRAM
-clock pins.
+The earliest sink is the ``A_CLK`` pin of the spectrum A SRAM (``u_spectrum_a.u_macro``) at every
+corner, and the latest a flip-flop of the refresh engine's ring (``u_refresh.ring[2][14]`` at the slow
+corner, ``u_refresh.ring[1][14]`` at the fast and typical ones). The requirements allow at most 2.7 ns
+of insertion delay and 0.6 ns of skew, and the slow corner has 0.344 ns of skew over flip-flops and
+SRAM clock pins (``make clock-tree``).
 
 Timing at the boundary
 ----------------------
 
 Each budget is the external delay that the SDC sets against the block's mean clock arrival (see the
 interface description, section Ports). At the slow corner an ``rx_*`` input must therefore arrive at the
-pin no later than 1.662 + 3.3 = 4.962 ns after the edge at ``clk``, and an ``out_*`` output gives the top
+pin no later than 1.680 + 3.3 = 4.980 ns after the edge at ``clk``, and an ``out_*`` output gives the top
 3.75 ns before the next edge at the mean arrival. The minimum external delay is 0, so the top holds each
 input until the mean arrival. The slack is what the block has left inside it with those budgets.
 
-.. list-table:: Worst slack in ns at the ports, ``func`` mode, run route-3
+.. list-table:: Worst slack in ns at the ports, ``func`` mode, run route-5
    :header-rows: 1
 
    * - interface
@@ -131,20 +131,20 @@ input until the mean arrival. The slack is what the block has left inside it wit
      - hold slack, slow / fast / typical
    * - ``rx_*`` in
      - 3.3
-     - 2.731 / 4.041 / 3.562
-     - 0.547 / 0.108 / 0.264
+     - 2.585 / 3.972 / 3.482
+     - 0.625 / 0.171 / 0.320
    * - ``ref_*`` in
      - 4.2
-     - 1.442 / 3.009 / 2.444
-     - 0.693 / 0.150 / 0.343
+     - 1.267 / 2.935 / 2.352
+     - 0.686 / 0.163 / 0.339
    * - ``out_*`` out
      - 3.75
-     - 1.578 / 3.315 / 2.690
-     - 0.873 / 0.344 / 0.529
+     - 1.915 / 3.425 / 2.860
+     - 0.968 / 0.332 / 0.556
    * - ``alarm`` out
      - 4.5
-     - 2.737 / 3.241 / 3.069
-     - 0.567 / 0.220 / 0.338
+     - 2.717 / 3.245 / 3.046
+     - 0.595 / 0.218 / 0.359
 
 The test and scan ports take 30% of the period on the top's side. ``rst_n`` has no budget and is bounded
 at 8.0 ns to every register it reaches.
@@ -158,7 +158,7 @@ port of the routed block and takes every arc at those slews. Setup and hold are 
 top-level timer uses them at any slew without warning, and only the clock-to-output delays are tables.
 The model carries no ``max_transition`` or ``max_capacitance`` on its pins.
 
-.. list-table:: Form and operating point of each arc, views of run route-3
+.. list-table:: Form and operating point of each arc, views of run route-5
    :header-rows: 1
 
    * - arc
@@ -168,19 +168,19 @@ The model carries no ``max_transition`` or ``max_capacitance`` on its pins.
      - fast
    * - ``clk`` slew at the pin, under every arc
      - one value for each edge
-     - 166.5 ps rise, 140.6 ps fall
-     - 100.7 ps rise, 81.4 ps fall
-     - 60.8 ps rise, 50.3 ps fall
+     - 166.8 ps rise, 140.8 ps fall
+     - 100.8 ps rise, 81.6 ps fall
+     - 60.9 ps rise, 50.4 ps fall
    * - setup and hold of ``rx_*`` and ``ref_*``
      - scalar for each data edge
-     - data slew 32 to 66 ps
-     - 20 to 39 ps
-     - 13 to 25 ps
+     - rising data slew 32 to 75 ps
+     - 20 to 45 ps
+     - 13 to 28 ps
    * - setup and hold of ``scan_in`` (``scan_en`` = 0)
      - scalar for each data edge
-     - 33 to 219 ps
-     - 20 to 126 ps
-     - 14 to 70 ps
+     - 37 to 274 ps
+     - 23 to 156 ps
+     - 15 to 83 ps
    * - clock to ``out_*``, ``alarm``, ``scan_out``
      - delay and output slew over the total load, seven points from 1 fF to the output buffer's
        maximum capacitance (0.3 pF on ``buf_1``, 0.6 pF on ``buf_2``, 2.4 pF on ``buf_8``), one value
@@ -190,23 +190,24 @@ The model carries no ``max_transition`` or ``max_capacitance`` on its pins.
      - as slow
    * - ``clk`` insertion, early and late
      - scalar
-     - 1.282 and 1.713 ns
-     - 0.855 and 1.123 ns
-     - 0.613 and 0.783 ns
+     - 1.385 and 1.713 ns
+     - 0.917 and 1.131 ns
+     - 0.645 and 0.796 ns
 
-The slew ranges cover the bits of each group, and each pin's own value is in
+The slew ranges cover the rising edges of the bits of each group (falling edges are 10 to 20% faster),
+and each pin's own value is in
 ``logs/input_slew_<corner>.tcl`` of the views folder. Setup and hold carry the block's 5% derate and no
 uncertainty. The clock-to-output and insertion values carry no derate and leave out the board driver,
-which with the late derate gives the 1.446 and 1.898 ns of the clock table above. The ``rst_n`` arc is
+which with the late derate gives the 1.555 and 1.898 ns of the clock table above. The ``rst_n`` arc is
 not the 8.0 ns bound: the model writer turned that bound into an ordinary setup check against ``clk``,
 so the top bounds ``rst_n`` with its own constraint.
 
-Each output pin's capacitance is the block's own port net, up to 232 fF on ``out_*`` at the slow
+Each output pin's capacitance is the block's own port net, up to 247 fF on ``out_*`` at the slow
 corner. The timer adds it to the top's load before it looks up the table, so the load that the top may
 add before the lookup leaves the table (and the output buffer exceeds its limit) is the axis end less
 that pin capacitance:
 
-.. list-table:: Largest load the top may add at an output, views of run route-3
+.. list-table:: Largest load the top may add at an output, views of run route-5
    :header-rows: 1
 
    * - outputs
@@ -215,23 +216,23 @@ that pin capacitance:
      - fast
      - limiting pin
    * - ``out_*``
-     - 98 fF
-     - 120 fF
-     - 141 fF
+     - 82 fF
+     - 105 fF
+     - 129 fF
      - ``out_q[5]`` on ``sg13g2_buf_1``
    * - ``alarm``
      - 277 fF
-     - 279 fF
+     - 280 fF
      - 282 fF
      - ``alarm[0]``
    * - ``scan_out``
-     - 267 fF
-     - 271 fF
-     - 274 fF
-     - ``scan_out[6]``
+     - 204 fF
+     - 214 fF
+     - 225 fF
+     - ``scan_out[7]``
 
-The flat block (netlist, SPEF and ``fbc_func.sdc``) was timed with the recorded slews replaced, to see
-what the scalar models miss. A slower data input costs setup and gains hold at about 0.5 ps per ps of
+The flat block of run route-3 (netlist, SPEF and ``fbc_func.sdc``) was timed with the recorded slews
+replaced, to see what the scalar models miss; route-5 was not swept. A slower data input costs setup and gains hold at about 0.5 ps per ps of
 extra slew (150 ps at every ``rx_*`` and ``ref_*`` input cost 40 to 72 ps of setup at the slow corner),
 and a faster one does the reverse (``scan_in`` at 50 ps lost up to 44 ps of hold). A ``clk`` slew of
 50 ps moved the insertion 48 to 53 ps earlier at the slow corner, and 300 ps moved it 45 to 50 ps later
@@ -247,30 +248,51 @@ written at its own drivers (the driving cell in the layout step of scripts/write
 Power
 -----
 
-The block's grid is Metal1 rails fed by vertical TopMetal1 straps, with horizontal Metal5 straps over
-the SRAMs. The TopMetal1 straps are the block's supply pins. TopMetal2 carries nothing in the block.
+The block's grid is Metal1 rails fed through via stacks from vertical TopMetal1 straps, horizontal
+Metal5 straps of both nets across the core, each joined by a TopVia1 to every TopMetal1 strap of its
+net that it crosses, and a Metal5 grid over the SRAMs (doc/floorplan.rst, section Power grid). The
+TopMetal1 straps are the block's supply pins. TopMetal2 carries nothing in the block.
 
-.. list-table:: TopMetal1 supply straps, run route-3
+.. list-table:: Core supply straps, run route-5
    :header-rows: 1
 
    * - net
+     - layer
      - straps
      - width
      - pitch
-     - first centre from the west edge
-     - span from the south edge
+     - first centre
+     - span
    * - ``VSS``
+     - TopMetal1, vertical
      - 27
      - 4.00 um
      - 75.60 um
-     - 23.68 um
-     - 10.71 to 1368.58 um
+     - 23.68 um from the west edge
+     - 10.71 to 1368.58 um from the south edge
    * - ``VDD``
+     - TopMetal1, vertical
      - 27
      - 4.00 um
      - 75.60 um
-     - 61.48 um
-     - 11.12 to 1368.99 um
+     - 61.48 um from the west edge
+     - 11.12 to 1368.99 um from the south edge
+   * - ``VSS``
+     - Metal5, horizontal
+     - 18
+     - 1.40 um
+     - 75.60 um
+     - 32.13 um from the south edge
+     - 21.68 to 1991.28 um from the west edge
+   * - ``VDD``
+     - Metal5, horizontal
+     - 18
+     - 1.40 um
+     - 75.60 um
+     - 66.15 um from the south edge
+     - 59.48 to 2029.08 um from the west edge
+
+The Metal5 straps stay inside the block and are no pins. They take 4.5% of the core's Metal5 tracks.
 
 The top joins the straps from its own horizontal TopMetal2 straps, with a TopVia2 at every crossing of
 a strap of the same net. Every one of the 54 straps must be joined, because the block's drop was
@@ -281,11 +303,11 @@ analysis. The top's TopMetal2 straps keep
 TM2.bR), over the block as elsewhere.
 
 The requirements allow 3% of static drop on each rail for block and top together, since their drops
-add. The block measured 0.105% on ``VDD`` and 0.054% on ``VSS`` (route-3, sign-off's static analysis with
+add. The block measured 0.100% on ``VDD`` and 0.061% on ``VSS`` (route-5, sign-off's static analysis with
 ideal supplies at the TopMetal1 pins). The block keeps 0.2% for itself, so the top's grid and pads may take
-up to 2.8% on each rail to the block's straps. Sign-off gave 75.1 mW for the block in the bench's
-workload at the typical corner (route-3), of which 28.0 mW is in the clock tree. The fill holds 64,760
-``sg13g2_decap_8`` and 18,566 ``sg13g2_decap_4`` cells across the core.
+up to 2.8% on each rail to the block's straps. Sign-off gave 75.2 mW for the block in the bench's
+workload at the typical corner (route-5), of which 28.1 mW is in the clock tree. The fill holds 64,489
+``sg13g2_decap_8`` and 18,814 ``sg13g2_decap_4`` cells across the core.
 
 Layers and keep-outs
 --------------------
@@ -300,7 +322,7 @@ Scan
 Every flip-flop is a scan flip-flop in one of eight chains, from ``scan_in[n]`` to ``scan_out[n]``. Each
 chain stays on one clock, so no chain crosses the refresh engine's clock gate.
 
-.. list-table:: Scan chains, run route-3
+.. list-table:: Scan chains, run route-5
    :header-rows: 1
 
    * - chains
