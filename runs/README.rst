@@ -176,9 +176,29 @@ route-3 and route-5 the worst of ``signoff`` over both modes and all corners.
      - 0
      - +0.0075 fast
      - 0
-     - not ended when this table was written
+     - not ended (the session ended first)
      - ECO stage: 11 buffers, 6 resized, 5 hold buffers, 104 nets rerouted; own checks and sign-off timing
        pass, and so do gatesim, power, IR (0.100% / 0.061%) and LVS; routing and DRC not ended, no verdict
+
+   * - route-5 signed
+     - e31e71e
+     - route-5 with ECO, every stage reused; ``make signoff --record`` at 6a28de6: SIGNOFF PASS, 29 checks
+     - +0.038
+     - 0
+     - +0.0075 fast
+     - 0
+     - 0 (deck with extra rules)
+     - the signed layout of release 1.1; IR 0.100% / 0.061%; 75.2 mW; skew 0.344 ns
+
+   * - route-5 base
+     - e31e71e
+     - ``signoff run -D variant=base`` alone on route-5's finish before the ECO repair
+     - -0.113
+     - -0.29
+     - +0.024 fast
+     - 0
+     - 0 (deck with extra rules)
+     - SIGNOFF FAIL on slack alone; 29 checks pass, record within bounds
 
 Records:
 
@@ -192,8 +212,11 @@ Records:
 - route-third.rst: the clean-checkout run with the closure fixes in the flow, the ECO stage's
   incremental route, and its sign-off run
 - signoff-eco-2.txt: the log of ``make signoff`` on eco-2
-- signoff-route-3.txt: the log of ``make signoff`` on route-3, the signed layout
+- signoff-route-3.txt: the log of ``make signoff`` on route-3, the signed layout of release 1.0
 - signoff-release-1.0.txt: the log of ``signoff run --release`` on route-3
+- signoff-route-5.txt: the log of ``make signoff`` on route-5, the signed layout of release 1.1
+- antenna-density-route-5.rst: the stricter antenna deck and the kit's density deck, run by hand on
+  route-5's GDS
 - grid-metal5.rst: the core Metal5 straps, the grid generator's PDN-0179, route-4's misplaced straps,
   route-5's setup miss and the ECO stage's capacitance scaling; route-5.png is route-5's routed picture
 - signoff.csv: the main figures of the last recorded run, written by ``signoff run signoff/fbc.toml --record``

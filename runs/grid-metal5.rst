@@ -152,14 +152,24 @@ changed or moved, and the router put them back with 0 violations, the other nets
 stage took 46 minutes, 37 of them in the repair and routing.
 
 ``make signoff SIGNOFF_ARGS=--record`` at commit febe79a, in the same clone, ran the ECO stage first
-and began its checks 46 minutes later. By the time this record was written its own checks and the
-sign-off timing had ended:
+and began its checks 46 minutes later. Its own checks, the sign-off timing, the gate-level runs, power,
+the RTL checks, IR drop and LVS passed, but the session that ran it ended before the routing check and
+DRC did, so that run has no verdict.
+
+Sign-off of route-5
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` ran again in the same clone at commit 6a28de6, whose
+changes after febe79a are documents and run records only. Every flow stage and the ECO stage kept their
+results (``eco: unchanged inputs, results kept``), and the run took 1 h 28 min, 81 minutes of it in the
+DRC deck with the kit's extra rules. It ended **SIGNOFF PASS**: 29 checks passed, frozen, rebuilt,
+levels, faults and record not applicable (runs/signoff-route-5.txt).
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - route-5 with the ECO repair
+   * - class
+     - route-5, ECO variant
      - route-3
    * - reset, scan shift, clock tree, layer plan (``make check-routed``)
      - pass
@@ -168,20 +178,47 @@ sign-off timing had ended:
      - +0.038 ns, func, slow: ``u_ref_in.ref_pend_tag[1]`` to ``u_sched.wait_ref``
      - +0.131 ns
    * - hold, worst
-     - +0.0075 ns, fast, both modes: ``u_config.pat_wr_data[29]`` to ``u_pattern``
+     - +0.0075 ns, fast, both modes: ``u_config.pat_wr_data[29]`` to ``u_pattern`` ``A_DIN[29]``
      - +0.073 ns
+   * - slew, capacitance, fanout
+     - 0 over; worst ``u_history`` ``B_ADDR[8]`` 0.393 ns (0.595), ``B_DOUT[22]`` 62 fF (64), fanout 7 (8)
+     - 0 over; worst slew 0.454 ns
    * - clock tree, slow corner
      - insertion 1.898 ns, skew 0.344 ns; ``B_CLK`` 0.073 ns ahead of its capture at the fast corner
-     - 1.898 ns, 0.452 ns
-   * - slew, capacitance, fanout; structure, crossings, equivalence, mutants, grid, SDC checks
-     - pass
-     - pass
+     - 1.898 ns, 0.452 ns; 0.069 ns
+   * - DRC (main deck and extra rules), LVS, antennas
+     - 0 markers, pass, 0 nets
+     - 0 markers, pass, 0 nets
+   * - IR drop, ``VDD`` and ``VSS``
+     - 0.100% (``clkbuf_7_93__f_clk_regs``), 0.061% (``clkbuf_4_14_0_clk_regs``)
+     - 0.105%, 0.054%
+   * - power, typical corner, bench run ``workload``
+     - 75.2 mW, 28.1 mW of it in the clock tree
+     - 75.1 mW, 28.0 mW
+   * - wire, cells
+     - 3,850,669 um (Metal5 625,041 um), 1.260 mm2 of standard cells
+     - 3,818,503 um, 1.258 mm2
 
-The gate-level runs (24 items), power, the RTL checks, IR drop and LVS passed next. IR drop was 0.100%
-on ``VDD`` (``clkbuf_7_93__f_clk_regs``) and 0.061% on ``VSS`` (``clkbuf_4_14_0_clk_regs``), against
-0.105% and 0.054% on route-3. The routing check and DRC with the kit's extra rules had not ended, so the
-run has no verdict here. Both slacks are thin. The hold margin of the ECO stage left 7.5 ps at an SRAM
-data input.
+Both slacks are thin. The setup path is the one that failed before the repair, which ran to a margin
+of 0.02 ns. The hold path ends at the pattern SRAM's ``A_DIN[29]`` with 7.5 ps, under the ECO stage's
+hold margin of 0.05 ns; the stage's hold repair began at +0.008 ns on ``u_spectrum_b`` ``A_DIN[27]``,
+mended five endpoints and ended at +0.055 ns in its own timing, without this one. The cause was not
+traced.
+
+``signoff run signoff/fbc.toml -D variant=base --out build/signoff/base`` then ran alone on the same
+clone, judging the flow's finish before the ECO stage's repair. It took 1 h 12 min and ended **SIGNOFF FAIL**
+on slack alone: setup -0.113 ns on the three endpoints that the ECO stage then repaired; 29 checks
+passed, DRC with the extra rules (0 markers), LVS, IR (the same 0.100% and 0.061%) and the record's 18
+figures within their bounds among them. Its worst hold was +0.024 ns at ``u_spectrum_b`` ``A_DIN[27]``,
+one of the endpoints the ECO stage mended; the pattern SRAM's ``A_DIN[29]``, the ECO variant's worst at
++0.0075 ns, was above that in the base, so the ECO stage's changes cost it at least 16 ps.
+
+The views (``scripts/write_views.sh``, 8 sessions of one thread) and ``tests/views/run.sh`` ran on the
+ECO variant while the record run was in its checks. The view check first ran while that run had
+emptied its report, so it compared the views with the record of route-3 and failed as it should
+(``setup 0.131476 signed, 0.038343 views, MISS``); run again against route-5's report, it passed
+(README, section Hand-off views). ``scripts/integration_figures.tcl`` on the ECO variant gave the
+figures of doc/integration.rst.
 
 .. image:: route-5.png
    :width: 600
