@@ -295,7 +295,7 @@ TopMetal1 straps are the block's supply pins. TopMetal2 carries nothing in the b
 The Metal5 straps stay inside the block and are no pins. They take 4.5% of the core's Metal5 tracks.
 
 The top joins the straps from its own horizontal TopMetal2 straps, with a TopVia2 at every crossing of
-a strap of the same net. Every one of the 54 straps must be joined, because the block's drop was
+a strap of the same net. Every one of the 54 TopMetal1 straps must be joined, because the block's drop was
 computed with the supply held on all 27 pin shapes of each net, and each pin shape is a whole strap.
 The drop along a strap between two of the top's TopMetal2 straps therefore belongs to the top's
 analysis. The top's TopMetal2 straps keep
@@ -315,6 +315,11 @@ Layers and keep-outs
 The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, so the top routes over
 the block on TopMetal2 alone. The core sits at least 10 um inside the outline and the pins are on the
 outline, so the block needs no halo of its own. The top places no cell inside the outline.
+
+The block's GDS has no metal fill. The kit's density deck, run on route-5's GDS, gives 11 to 18% on
+Metal2 to Metal5 and 10% on TopMetal1 inside the outline, under the minimums of 35% and 25% (the
+record of the stricter antenna and density decks on route-5 in runs/), so the block does not meet the
+density rules as delivered, and fill inside the outline is still to be added.
 
 Scan
 ----
