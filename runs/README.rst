@@ -200,6 +200,16 @@ route-3 and route-5 the worst of ``signoff`` over both modes and all corners.
      - 0 (deck with extra rules)
      - SIGNOFF FAIL on slack alone; 29 checks pass, record within bounds
 
+   * - release-1.1
+     - e31e71e
+     - ``signoff run --release`` on route-5 signed (commit a3dbe6d): SIGNOFF PASS, 30 checks
+     - +0.038
+     - 0
+     - +0.0075 fast
+     - 0
+     - 0 (main deck; a release of this size leaves the extra rules out)
+     - record within bounds (18 figures)
+
 Records:
 
 - first-synthesis.rst: the cell count and the choice of four lanes
@@ -214,7 +224,9 @@ Records:
 - signoff-eco-2.txt: the log of ``make signoff`` on eco-2
 - signoff-route-3.txt: the log of ``make signoff`` on route-3, the signed layout of release 1.0
 - signoff-release-1.0.txt: the log of ``signoff run --release`` on route-3
-- signoff-route-5.txt: the log of ``make signoff`` on route-5, the signed layout of release 1.1
+- signoff-route-5.txt: the log of ``make signoff`` on route-5, the signed layout of release 1.1, and of
+  its base variant
+- signoff-release-1.1.txt: the log of ``signoff run --release`` on route-5
 - antenna-density-route-5.rst: the stricter antenna deck and the kit's density deck, run by hand on
   route-5's GDS
 - grid-metal5.rst: the core Metal5 straps, the grid generator's PDN-0179, route-4's misplaced straps,
