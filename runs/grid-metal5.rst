@@ -220,6 +220,32 @@ emptied its report, so it compared the views with the record of route-3 and fail
 (README, section Hand-off views). ``scripts/integration_figures.tcl`` on the ECO variant gave the
 figures of doc/integration.rst.
 
+Rebuild from an empty build folder
+----------------------------------
+
+The signed runs above reused route-5's stages by content. To show that an empty build folder gives the
+same layout, ``make eco NUM_CORES=8`` ran from a fresh clone of commit a3dbe6d (the commit of the
+release run) in an empty build folder, beside the release run and CI. It took 2 h 02 min: synthesis to
+the GDS with 45 minutes of detailed routing, and the ECO stage, which again read ``setup -0.113 ns, hold
+0.008 ns`` and changed the same 104 nets. Its results against those of the signed checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - against the signed checkout
+   * - ``3_place.odb``, ``4_cts.odb``, ``5_route.odb``, ``6_1_fill.odb`` of ``base``
+     - identical
+   * - ``6_final.def``, ``6_final.v`` and ``6_final.odb`` of ``base`` and ``eco``
+     - identical
+   * - ``6_final.gds`` of ``eco``
+     - same 9,770,934 records; differs only in the dates of its library and structure headers
+   * - ``6_final.spef`` of ``eco``
+     - differs only in its ``*DATE`` line
+
+So the layout that ``make signoff --record`` and the release run judged is the one that a clean
+checkout builds; the sign-off run itself was not repeated on the fresh build.
+
 .. image:: route-5.png
    :width: 600
    :alt: route-5 routed, before the ECO stage's repair
