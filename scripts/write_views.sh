@@ -34,6 +34,10 @@ wait $typ_job || status=1
 wait $fast_job || status=1
 [ $status -eq 0 ] || exit 1
 
+# ANTENNA AREAS ON THE PINS
+openroad -exit -no_splash -python scripts/lef_antenna.py "$FINAL/6_final.odb" "$VIEWS/fbc.lef" > "$VIEWS/logs/antenna.log" 2>&1 ||
+  { echo "write_views: antenna areas failed, see $VIEWS/logs/antenna.log"; exit 1; }
+
 # CONSTRAINTS
 session constraints_func STEP=constraints MODE=func & func_job=$!
 session constraints_shift STEP=constraints MODE=shift & shift_job=$!

@@ -23,6 +23,7 @@ check() {
 
 # ABSTRACT, NETLIST WITH PARASITICS AND CONSTRAINTS, TIMING MODELS
 check lef openroad -exit -no_splash -threads 1 tests/views/lef.tcl
+check antenna openroad -exit -no_splash -threads 1 -python tests/views/antenna.py
 OUT=$out/timing check timing $python tests/views/timing.py
 OUT=$out/liberty check liberty $python tests/views/liberty.py
 
