@@ -52,6 +52,7 @@ export MAX_ROUTING_LAYER = Metal5
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/spares.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PRE_DETAIL_PLACE_TCL = flow/detail_place.tcl
 

@@ -3,6 +3,7 @@ import bisect
 import collections
 import math
 import os
+import re
 import subprocess
 import sys
 
@@ -39,6 +40,10 @@ STRAP_LAYER = "Metal5"
 STRAP_CUT = "TopVia1"
 UPPER_LAYER = "TopMetal1"
 CLEARANCE_REACH_UM = 2.0
+SPARE_SCRIPT = "flow/spares.tcl"
+SPARE_PREFIX = "spare_"
+TIE_PINS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+PORT_REGISTER_DEPTH = 3
 SETTINGS = ["DIE_AREA", "CORE_AREA", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
             "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "PLACE_DENSITY"]
 
@@ -729,7 +734,8 @@ def check_scan(block):
         return
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
     plain = [inst.getName() for inst in block.getInsts()
-             if inst.getMaster().getName().startswith(("sg13g2_df", "sg13g2_dl"))]
+             if inst.getMaster().getName().startswith(("sg13g2_df", "sg13g2_dl"))
+             and not inst.getName().startswith(SPARE_PREFIX)]
     check(flops and not plain, "%d scan flip-flops, %d plain flip-flops or latches %s"
           % (len(flops), len(plain), " ".join(plain[:5])))
 
@@ -776,11 +782,234 @@ def check_scan(block):
         check(len(visited) == len(flops), "chains hold %d of %d scan flip-flops" % (len(visited), len(flops)))
 
 
+# SPARE CELLS
+def tcl_words(text):
+    return [braced if braced or not bare else bare for braced, bare in re.findall(r"\{([^{}]*)\}|(\S+)", text)]
+
+
+def read_spare_plan(path):
+    if not os.path.exists(path):
+        stop("%s does not exist, so the spare cells cannot be judged" % path)
+    text = open(path).read()
+    plan = {}
+    for name in ("spare_mix", "spare_units", "spare_ports", "spare_edges"):
+        found = re.search(r"^set %s \{(.*?)\}\s*$" % name, text, re.M | re.S)
+        if not found:
+            stop("%s sets no %s" % (path, name))
+        words = tcl_words(found.group(1))
+        if not words or len(words) % 2:
+            stop("%s: %s is not a list of pairs" % (path, name))
+        plan[name] = list(zip(words[::2], words[1::2]))
+    for name in ("spare_reach_um", "tie_fanout", "spare_flop"):
+        found = re.search(r"^set %s (\S+)" % name, text, re.M)
+        if not found:
+            stop("%s sets no %s" % (path, name))
+        plan[name] = found.group(1)
+    try:
+        plan["spare_mix"] = [(master, int(count)) for master, count in plan["spare_mix"]]
+        plan["spare_reach_um"] = float(plan["spare_reach_um"])
+        plan["tie_fanout"] = int(plan["tie_fanout"])
+    except ValueError as error:
+        stop("%s: %s" % (path, error))
+    return plan
+
+
+def centre(block, inst):
+    box = inst.getBBox()
+    return (um(block, (box.xMin() + box.xMax()) / 2), um(block, (box.yMin() + box.yMax()) / 2))
+
+
+def mean_point(points):
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+def is_register(inst):
+    name = inst.getMaster().getName()
+    return name.startswith("sg13g2_") and "df" in name and inst.findITerm("CLK") is not None
+
+
+def port_registers(net, depth):
+    found = set()
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if is_register(inst):
+            found.add(inst)
+        elif depth > 0 and re.match(r"sg13g2_(buf|inv)_", inst.getMaster().getName()):
+            for other in inst.getITerms():
+                if other.getNet() is not None and other.getNet().getId() != net.getId() \
+                        and other.getSigType() == "SIGNAL":
+                    found |= port_registers(other.getNet(), depth - 1)
+    return found
+
+
+def signal_pins(inst):
+    return [iterm for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+
+
+def check_spares(db, block, script):
+    plan = read_spare_plan(script)
+    reach = plan["spare_reach_um"]
+    flop = plan["spare_flop"]
+    masters = {}
+    for lib in db.getLibs():
+        for master in [name for name, _ in plan["spare_mix"]] + list(TIE_PINS):
+            masters[master] = masters.get(master) or lib.findMaster(master)
+    absent = [master for master, found in masters.items() if found is None]
+    if not check(not absent, "spare masters in the libraries " + " ".join(absent)):
+        return
+
+    # Declared contents of one cluster
+    contents = collections.Counter(dict(plan["spare_mix"]))
+    levels = collections.Counter()
+    for master, count in plan["spare_mix"]:
+        for mterm in masters[master].getMTerms():
+            if mterm.getIoType() != "INPUT" or mterm.getSigType() in ("POWER", "GROUND", "CLOCK") \
+                    or mterm.getName() == "CLK":
+                continue
+            levels["high" if mterm.getName() == "RESET_B" else "low"] += count
+    fanout = plan["tie_fanout"]
+    contents["sg13g2_tielo"] = -(-levels["low"] // fanout)
+    contents["sg13g2_tiehi"] = -(-levels["high"] // fanout)
+
+    clusters = collections.defaultdict(list)
+    cells = []
+    clock_pins = collections.Counter()
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            continue
+        name = inst.getName()
+        if name.startswith(SPARE_PREFIX):
+            clusters[name[len(SPARE_PREFIX):].split("_")[0]].append(inst)
+            continue
+        cells.append(inst)
+        if is_register(inst) and inst.findITerm("CLK").getNet() is not None:
+            clock_pins[inst.findITerm("CLK").getNet().getName()] += 1
+    if not check(clusters, "%d spare clusters (%s*)" % (len(clusters), SPARE_PREFIX)):
+        return
+    spares = [inst for members in clusters.values() for inst in members]
+    centres = {cluster: mean_point([centre(block, inst) for inst in members])
+               for cluster, members in clusters.items()}
+
+    # Contents, count and area
+    wrong = [cluster for cluster, members in sorted(clusters.items())
+             if collections.Counter(inst.getMaster().getName() for inst in members) != contents]
+    check(not wrong, "every spare cluster holds %d cells as %s declares %s"
+          % (sum(contents.values()), script, " ".join(wrong[:6])))
+    spare_area = sum(inst_area(block, inst) for inst in spares)
+    cell_area = sum(inst_area(block, inst) for inst in cells)
+    cluster_area = sum(count * um(block, masters[master].getWidth()) * um(block, masters[master].getHeight())
+                       for master, count in contents.items())
+    check(len(spares) == len(clusters) * sum(contents.values())
+          and abs(spare_area - len(clusters) * cluster_area) < 0.01,
+          "%d spare cells, %.0f um2, as %d clusters of %d cells and %.1f um2"
+          % (len(spares), spare_area, len(clusters), sum(contents.values()), cluster_area))
+    figure("spare cells take %.2f%% of the other standard cells' %.0f um2" % (100 * spare_area / cell_area, cell_area))
+    unplaced = [inst.getName() for inst in spares if not inst.isPlaced()]
+    check(not unplaced, "every spare cell is placed " + " ".join(unplaced[:4]))
+
+    # Named areas
+    areas = {}
+    for cluster, prefix in plan["spare_units"]:
+        areas[cluster] = [centre(block, inst) for inst in cells if inst.getName().startswith(prefix)]
+    lanes = sorted({int(found.group(1)) for found in
+                    (re.match(r"g_lane\\\[(\d+)\\\]\.", inst.getName()) for inst in cells) if found})
+    for lane in lanes:
+        prefix = "g_lane\\[%d\\]." % lane
+        areas["lane%d" % lane] = [centre(block, inst) for inst in cells if inst.getName().startswith(prefix)]
+    for cluster, prefixes in plan["spare_ports"]:
+        registers = set()
+        for bterm in block.getBTerms():
+            if bterm.getNet() is not None and bterm.getName().startswith(tuple(prefixes.split())):
+                registers |= port_registers(bterm.getNet(), PORT_REGISTER_DEPTH)
+        areas[cluster] = [centre(block, inst) for inst in registers]
+    for cluster, prefixes in plan["spare_edges"]:
+        areas[cluster] = []
+        for bterm in block.getBTerms():
+            if bterm.getName().startswith(tuple(prefixes.split())):
+                box = bterm.getBBox()
+                areas[cluster].append((um(block, (box.xMin() + box.xMax()) / 2), um(block, (box.yMin() + box.yMax()) / 2)))
+    check(len(lanes) >= 4, "%d lanes found by name (g_lane[N])" % len(lanes))
+    for cluster, points in sorted(areas.items()):
+        if not check(points and cluster in clusters, "spare cluster %s present, %d cells or pins in its area"
+                     % (cluster, len(points))):
+            continue
+        target = mean_point(points)
+        distance = abs(centres[cluster][0] - target[0]) + abs(centres[cluster][1] - target[1])
+        check(distance <= reach / 4, "spare cluster %s at %.0f, %.0f um, %.0f um from its area's centroid (at most %.0f)"
+              % (cluster, centres[cluster][0], centres[cluster][1], distance, reach / 4))
+
+    # Reach
+    spots = list(centres.values())
+    worst = (0.0, None)
+    far = 0
+    for inst in cells:
+        x, y = centre(block, inst)
+        distance = min(abs(x - a) + abs(y - b) for a, b in spots)
+        if distance > worst[0]:
+            worst = (distance, inst.getName())
+        if distance > reach:
+            far += 1
+    check(far == 0, "every standard cell within %.0f um (Manhattan) of a spare cluster, %d beyond, worst %.1f um at %s"
+          % (reach, far, worst[0], worst[1]))
+
+    # Ties, loads and dont_touch
+    floating = []
+    loaded = []
+    free = []
+    touched_flops = []
+    clock_name = clock_pins.most_common(1)[0][0] if clock_pins else None
+    off_clock = []
+    tie_nets = set()
+    for cluster, members in clusters.items():
+        own = {inst.getId() for inst in members}
+        for inst in members:
+            master = inst.getMaster().getName()
+            if master == flop:
+                if inst.isDoNotTouch():
+                    touched_flops.append(inst.getName())
+                clock = inst.findITerm("CLK").getNet()
+                if clock is None or clock.getName() != clock_name:
+                    off_clock.append(inst.getName())
+            elif not inst.isDoNotTouch():
+                free.append(inst.getName())
+            for iterm in signal_pins(inst):
+                net = iterm.getNet()
+                pin = "%s/%s" % (inst.getName(), iterm.getMTerm().getName())
+                if iterm.isOutputSignal():
+                    if master in TIE_PINS:
+                        continue
+                    if net is not None and (len(net.getITerms()) > 1 or len(net.getBTerms()) > 0):
+                        loaded.append(pin)
+                    continue
+                if iterm.getMTerm().getName() == "CLK":
+                    continue
+                drivers = [] if net is None else [other for other in net.getITerms() if other.isOutputSignal()]
+                wanted = "sg13g2_tiehi" if iterm.getMTerm().getName() == "RESET_B" else "sg13g2_tielo"
+                if net is None or net.getBTerms() or len(drivers) != 1 \
+                        or drivers[0].getInst().getMaster().getName() != wanted \
+                        or drivers[0].getInst().getId() not in own:
+                    floating.append(pin)
+                    continue
+                tie_nets.add(net)
+    check(not floating, "every spare input is on a tie net of its own cluster (%d not) %s"
+          % (len(floating), " ".join(floating[:4])))
+    check(not loaded, "no spare output drives a load %s" % " ".join(loaded[:4]))
+    check(not free, "spare gates and tie cells are dont_touch (%d not) %s" % (len(free), " ".join(free[:4])))
+    check(not touched_flops, "spare flops are free of dont_touch %s" % " ".join(touched_flops[:4]))
+    check(clock_name is not None and not off_clock, "spare flops clocked from %s, the register clock net %s"
+          % (clock_name, " ".join(off_clock[:4])))
+    loose = sorted(net.getName() for net in tie_nets if not net.isDoNotTouch())
+    check(tie_nets and not loose, "%d spare tie nets are dont_touch %s" % (len(tie_nets), " ".join(loose[:4])))
+    crowded = sorted(net.getName() for net in tie_nets if len(net.getITerms()) - 1 > fanout)
+    check(not crowded, "spare tie nets drive at most %d pins %s" % (fanout, " ".join(crowded[:4])))
+
+
 def main():
     parser = argparse.ArgumentParser(prog="check_floorplan")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--floorplan", default=RESULTS + "/2_floorplan.odb")
     parser.add_argument("--placed", default=RESULTS + "/3_place.odb")
+    parser.add_argument("--spares", default=SPARE_SCRIPT, help="flow script that declares the spare clusters")
     parser.add_argument("--routed", help="check only the layer plan and the grid of a routed database")
     args = parser.parse_args()
 
@@ -804,6 +1033,7 @@ def main():
     check_grid(settings, block)
     check_clearance(block)
     check_scan(block)
+    check_spares(db, block, args.spares)
 
     if misses:
         stop("FAIL, %d misses" % len(misses), 1)

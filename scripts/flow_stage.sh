@@ -11,7 +11,7 @@ mkdir -p "$stamps"
 
 inputs_synth="design.json rtl/*.sv constraints/*.sdc flow/config.mk"
 inputs_floorplan="flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl"
-inputs_place="flow/scan_stitch.tcl flow/detail_place.tcl"
+inputs_place="flow/scan_stitch.tcl flow/spares.tcl flow/detail_place.tcl"
 inputs_cts="flow/backend.mk flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl"
 inputs_route="flow/global_route.tcl flow/grt_repair.tcl"
 inputs_finish=""
