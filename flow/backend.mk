@@ -17,7 +17,9 @@ export FBC_SDC = constraints/fbc.sdc
 # Hold repaired to 0.05 ns after the tree came out at -0.05 to -0.07 ns on the routed layout
 # (run route-1), so the margin covers that loss.
 export HOLD_SLACK_MARGIN = 0.15
-export SETUP_SLACK_MARGIN = 0.0
+# Setup is repaired 0.3 ns beyond the clock, for the metal fill that the GDS gets after the database
+# is final: modelled as grounded shapes on route-5, it cost the worst path 0.41 ns at the slow corner.
+export SETUP_SLACK_MARGIN = 0.3
 # Routed wires loaded eight SRAM outputs beyond their 64 fF (up to 87.6 fF in route-1), so repair
 # aims below the Liberty limits.
 export CAP_MARGIN = 25
@@ -33,4 +35,5 @@ export POST_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
 
 # ECO
 # Last repair on the routed database (flow/eco.tcl), against its extracted parasitics
+export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.05

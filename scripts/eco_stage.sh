@@ -10,7 +10,8 @@ stamp=$work/stamps/eco
 orfs="make -j1 -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/$work FLOW_VARIANT=eco"
 
 [ -f "$base/5_route.odb" ] || { echo "eco: no routed database $base/5_route.odb"; exit 1; }
-now=$(cat "$base/5_route.odb" flow/eco.tcl flow/global_route.tcl flow/backend.mk | sha256sum | cut -d' ' -f1)
+fill="scripts/metal_fill.py flow/metal_fill.json scripts/fill_timing.py scripts/fill_timing.tcl"
+now=$(cat "$base/5_route.odb" flow/eco.tcl flow/global_route.tcl flow/backend.mk $fill | sha256sum | cut -d' ' -f1)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$now" ] && [ -f "$eco/6_final.gds" ]; then
   echo "eco: unchanged inputs, results kept"
   exit 0
@@ -22,13 +23,33 @@ mkdir -p "$eco"
 cp "$base/5_route.odb" "$eco/5_0_routed.odb"
 cp -r "$work/objects/ihp-sg13g2/fbc/base" "$work/objects/ihp-sg13g2/fbc/eco"
 
+# FILL OF THE BASE
+# The metal fill that the base GDS takes is read back as grounded shapes into the stage's extraction,
+# so that setup is repaired with the fill's capacitance.
+reports=$work/reports/ihp-sg13g2/fbc/eco
+mkdir -p "$reports"
+"$PYTHON_EXE" scripts/metal_fill.py --rules flow/metal_fill.json --in "$base/6_final.gds" --out "$eco/5_0_fill.gds" \
+  --report "$reports/metal_fill_base.txt" --threads "$NUM_CORES" || { echo "eco: the base's fill failed"; exit 1; }
+"$PYTHON_EXE" scripts/fill_timing.py boxes "$eco/5_0_fill.gds" "$eco/5_0_fill.tsv" || { echo "eco: no fill boxes"; exit 1; }
+export ECO_FILL_BOXES=$PWD/$eco/5_0_fill.tsv
+
 # REPAIR AND REROUTE
 # ORFS pipes the run through tee, so success is judged by the database it writes.
 $orfs run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 [ -f "$eco/5_route.odb" ] && [ -f "$eco/5_route.sdc" ] || { echo "eco: the repair wrote no database"; exit 1; }
+timing=$work/reports/ihp-sg13g2/fbc/eco/eco_timing.txt
+[ -f "$timing" ] || { echo "eco: the repair wrote no timing report"; exit 1; }
+cat "$timing"
 
 # FINISH
 $orfs do-finish
 $orfs do-gds
 [ -f "$eco/6_final.gds" ] || { echo "eco: no GDS written"; exit 1; }
+
+# METAL FILL
+# The fill goes into the GDS alone. 6_1_merged.gds keeps the layout without it.
+rm "$eco/6_final.gds"
+"$PYTHON_EXE" scripts/metal_fill.py --rules flow/metal_fill.json --in "$eco/6_1_merged.gds" --out "$eco/6_final.gds" \
+  --report "$reports/metal_fill.txt" --threads "$NUM_CORES" || { echo "eco: the fill failed"; exit 1; }
+cat "$reports/metal_fill.txt"
 echo "$now" > "$stamp"
