@@ -7,7 +7,8 @@ FINAL = build/flow/results/ihp-sg13g2/fbc/eco
 PYTHON ?= python3
 
 .PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish eco \
-        early check-floorplan check-placed check-routed reset-x scan-shift clock-tree eco-test signoff views check-views clean
+        early check-floorplan check-placed check-routed reset-x scan-shift clock-tree eco-test fill-timing \
+        strict-antenna density signoff views check-views clean
 
 all: eco views
 
@@ -73,6 +74,21 @@ clock-tree: eco
 eco-test: eco
 	tests/eco/run.sh
 
+# METAL FILL
+# The fill is in the GDS alone, so sign-off's extraction never sees it. The bound times the layout
+# with the fill as grounded shapes in a copy of the database, and fails on a negative slack.
+fill-timing: eco
+	scripts/fill_timing.sh --odb $(FINAL)/6_final.odb --gds $(FINAL)/6_final.gds --out build/fill_timing \
+	  --threads $(NUM_CORES)
+
+# The kit's density rules, with the fill, in a sign-off configuration of their own.
+density: eco
+	signoff run signoff/fbc-density.toml --only drc --out build/signoff/density
+
+# The kit's antenna deck without the protection of diodes that only a higher metal joins.
+strict-antenna: eco
+	scripts/strict_antenna.sh $(FINAL)/6_final.gds build/strict_antenna
+
 # SIGN-OFF AND HAND-OFF
 # Every check runs, and the target fails at the end if any of them did. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.
@@ -82,6 +98,8 @@ signoff: eco
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) check-routed || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) fill-timing || status=1; \
 	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
