@@ -64,6 +64,18 @@ if {$step eq "layout"} {
     write_verilog -remove_cells $physical $views/fbc_without_fill.v
 
     write_abstract_lef -bloat_occupied_layers $views/fbc.lef
+
+    # SPARE CELLS
+    set spares [open $views/fbc_spares.txt w]
+    puts $spares "# instance master x_um y_um orientation"
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+      if {[string match spare_* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        puts $spares [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+          [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient]]
+      }
+    }
+    close $spares
     file copy -force $results/6_final.gds $views/fbc.gds
   }
   exit

@@ -38,8 +38,11 @@ stitch_log=${STITCH_LOG:-$(echo "$source_dir" | sed 's|/results/|/logs/|')/3_1_p
 [ -f "$stitch_log" ] || fail "no stitching log $stitch_log (set STITCH_LOG)"
 lengths=$(sed -n 's/.*FLW-0923\] Chain \([0-9]*\): \([0-9]*\) flip-flops.*/+length\1=\2/p' "$stitch_log")
 [ "$(echo "$lengths" | grep -c .)" -eq 8 ] || fail "$stitch_log does not give the length of 8 chains"
-flops=$(grep -cE '^ *sg13g2_s?df[a-z0-9_]* ' "$netlist") || fail "no flip-flop in $netlist"
-echo "expected: $(echo $lengths | tr -d +), $flops flip-flops"
+# Spare flip-flops (spare_*) are placed after the chains are stitched and stay out of them.
+all=$(grep -cE '^ *sg13g2_s?df[a-z0-9_]* ' "$netlist") || fail "no flip-flop in $netlist"
+spares=$(grep -cE '^ *sg13g2_s?df[a-z0-9_]* spare_' "$netlist" || true)
+flops=$((all - spares))
+echo "expected: $(echo $lengths | tr -d +), $flops flip-flops, $spares spare flip-flops outside the chains"
 
 # CELL MODELS
 # Yosys turns the functions of the kit's Liberty file into zero-delay models. It skips the clock gates,
