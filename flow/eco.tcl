@@ -281,6 +281,7 @@ proc net_shape {net} {
 # repairs what the first one missed. ECO_EDIT_TCL names an edit of its own for the first round (the
 # ECO test resizes a buffer with it).
 set edit [expr {[info exists ::env(ECO_EDIT_TCL)] ? $::env(ECO_EDIT_TCL) : ""}]
+set sram_outputs 0
 set round 0
 while {($missed || ($edit ne "" && $round == 0)) && $round < 2} {
   incr round
@@ -304,6 +305,46 @@ while {($missed || ($edit ne "" && $round == 0)) && $round < 2} {
     source $edit
   }
   if {$missed} {
+    # SRAM OUTPUTS
+    # repair_design buffers an SRAM output's long net at its Steiner estimate, which leaves out the
+    # coupling, and on route-6 u_tap_a A_DOUT[23] kept 67 fF against 64 fF over 223 um through two
+    # rounds. An SRAM output over its limit in the extracted timing gets a buf_4 at the pin instead,
+    # so that the long wire hangs on the buffer.
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -verbose
+    set violators [sta::redirect_string_end]
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set step [ord::microns_to_dbu 6.0]
+    foreach {line name} [regexp -all -inline -line {^Pin (\S+)} $violators] {
+      set split [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set box [$inst getBBox]
+      set pin_box [$iterm getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set below [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
+      set y [expr {$below ? [$box yMin] - $step : [$box yMax] + $step}]
+      set buffer [odb::dbInst_create $block $buffer_master eco_sram_out_buf_$::sram_outputs]
+      set pin_net [odb::dbNet_create $block eco_sram_out_net_$::sram_outputs]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm A] connect $pin_net
+      [$buffer findITerm X] connect $net
+      $buffer setLocation $pin_x $y
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 977 "$name buffered at the pin ([$net getName])."
+      incr ::sram_outputs
+    }
+    global_connect
+
     # repair_design leaves the extracted parasitics of the nets that it splits in place (EST-0027),
     # and on route-5 hold repair then read u_pattern A_DIN[29] at +0.17 ns behind a max_cap buffer
     # where sign-off read +0.0075 ns. With the source set to placement, each edited net is estimated
