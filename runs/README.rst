@@ -210,6 +210,17 @@ route-3 and route-5 the worst of ``signoff`` over both modes and all corners.
      - 0 (main deck; a release of this size leaves the extra rules out)
      - record within bounds (18 figures)
 
+   * - route-6
+     - e31e71e
+     - synthesis to GDS at the flow files of commit 6f43a56 (spare cells, setup margin 0.3 ns, ECO stage
+       timed as sign-off with the fill at the slow corner, metal fill in the GDS)
+     - +0.207 (+0.034 with the fill)
+     - 0
+     - +0.058 fast
+     - 0
+     - see signoff-route-6.txt
+     - ECO stage ended with one SRAM output over its load limit (``u_tap_a`` ``A_DOUT[23]``, 66.7 fF)
+
 Records:
 
 - first-synthesis.rst: the cell count and the choice of four lanes
@@ -233,3 +244,6 @@ Records:
   route-5's setup miss and the ECO stage's capacitance scaling; route-5.png is route-5's routed picture
 - signoff.csv: the main figures of the last recorded run, written by ``signoff run signoff/fbc.toml --record``
 - rtl-freeze.rst: the freeze, its last RTL changes and the outline
+- spares-fill.rst: the spare cells, the metal fill and its effect on timing, the ECO stage's hold miss
+  on route-5 and its fix, and run route-6
+- signoff-route-6.txt: the log of ``make signoff`` on route-6

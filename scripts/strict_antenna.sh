@@ -5,13 +5,14 @@
 # to the cumulative ratio of every metal up to the one checked. A ratio up to 220 against the limit of
 # 200 may stand; above it the gate needs a diode.
 set -eu
-gds=$1
-out=$2
-[ -f "$gds" ] || { echo "STRICT_ANTENNA FAIL: no $gds"; exit 1; }
+[ -f "$1" ] || { echo "STRICT_ANTENNA FAIL: no $1"; exit 1; }
+# The deck resolves relative paths from the GDS's folder.
+gds=$(realpath "$1")
+mkdir -p "$2"
+out=$(cd "$2" && pwd)
 command -v klayout > /dev/null || { echo "STRICT_ANTENNA FAIL: klayout is not installed"; exit 1; }
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$decks/antenna.drc" ] || { echo "STRICT_ANTENNA FAIL: no $decks/antenna.drc"; exit 1; }
-mkdir -p "$out"
 rm -f "$out/antenna.lyrdb" "$out/strict.drc"
 
 # STRICT DECK
