@@ -202,6 +202,119 @@ sign-off judges it.
 
 Signals route on Metal2 to Metal5. Metal1 carries only the cells' own wiring and the rails.
 
+Spare cells
+-----------
+
+Spare cells are placed after global placement by flow/spares.tcl, in clusters of 24 cells, so that a
+functional fix after tape-out can be made in the metal layers alone. The mix follows the fixes that
+the control and status logic is likely to need: flip-flops for a missed state bit, muxes for a changed
+select, gates of two and three inputs and an XOR for a changed decode or compare, and inverters and a
+buffer for polarity and drive.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - ``sg13g2_dfrbp_1``, ``sg13g2_mux2_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_buf_2``, ``sg13g2_xor2_1``
+     - 1 each
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5 and 1
+
+Each tie cell drives at most eight inputs, the Liberty fanout limit. The flip-flops' ``RESET_B`` is tied
+high, every other input is tied low, and the outputs are left open. The gates, the tie cells and the tie
+nets are ``dont_touch``, so that repair neither removes nor buffers them. The flip-flops are left free,
+because the tree builder stops on a ``dont_touch`` flip-flop. Their clock pins are put on ``clk``, the net
+of the register clock pins, so the tree gives them leaves like any other register. They are in no scan
+chain, since the chains are stitched before the spares exist, and a flip-flop taken into use by a fix is
+therefore not scanned.
+
+One cluster sits at the centroid of each lane, of ``u_sched``, ``u_config`` and ``u_refresh``, and of the
+port registers of the west (``rx_*``, ``out_*``) and north (``ref_*``, ``alarm``) interfaces. The placer
+spreads those port registers well inside the core, so each of the two pin groups also gets a cluster on
+the core's edge in front of its pins. The rest lie on ten staggered rows over the core (408 um between
+clusters in a row, 151 um between rows), and two more close the gaps that the macros leave. Every
+standard cell then has a cluster within 200 um, measured as Manhattan distance to the cluster's centre.
+Clusters keep out of the macros' keep-outs and of the half-density bands in front of the SRAM pins.
+
+.. list-table:: Spare cells, run ``route-6`` (placed database)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - clusters
+     - 67
+   * - cells
+     - 1,608 (134 flip-flops)
+   * - area
+     - 20,301 um2, 1.73% of the other standard cells' area
+   * - farthest standard cell from a cluster
+     - 181 um (limit 200 um)
+
+``make check-floorplan`` checks the clusters on the placed database: one at each named area and within
+50 um of its centroid, every standard cell within reach, every spare input on a tie net of its own
+cluster, no spare output loaded, and ``dont_touch`` on everything but the flip-flops. It failed on a copy
+with the scheduler's cluster removed and on one with a single spare input disconnected.
+
+A metal-only fix takes the nearest cluster. It clears ``dont_touch`` on the cells and tie nets that it
+reconnects (the database refuses to disconnect a pin on a ``dont_touch`` net), moves their inputs from
+the tie net onto the logic, connects the outputs, and reroutes only the nets that it touched.
+
+Metal fill
+----------
+
+The block fills its own layers, so that its GDS meets the kit's density rules without help from the
+top: Metal2 to Metal5 need at least 35% and TopMetal1 25% over the whole block, and every 800 um window
+at least 25% of metal and fill on Metal1 to Metal5. The routing alone leaves Metal2 to Metal5 at 11 to
+18% and TopMetal1 at 10%. Metal1, Activ and GatPoly are over their minimums with the cells alone and get
+no fill. TopMetal2 belongs to the top.
+
+The fill is added to the GDS alone, after the ECO stage, by scripts/metal_fill.py. The database holds
+none of it. The rules are in flow/metal_fill.json, each figure beside the kit rule it meets.
+
+.. list-table:: Fill rules
+   :header-rows: 1
+
+   * - layer
+     - fill squares
+     - square spacing tried
+     - keep-out from drawn metal tried
+     - kit rules met
+   * - Metal2, Metal3
+     - 5 x 5 um, pieces at least 1 um wide
+     - 4, 2, 1, 0.5 um
+     - 1.5, 1.0, 0.7, 0.5 um (Metal3 also 0.45 um)
+     - MnFil.a1, a2, b, c, d
+   * - Metal4, Metal5
+     - 5 x 5 um, pieces at least 1 um wide
+     - 4, 2, 1, 0.5 um
+     - 2.0, 1.5, 1.0, 0.7 um
+     - MnFil.a1, a2, b, c, d
+   * - TopMetal1
+     - 8 x 8 um
+     - 3.5 um
+     - 4 um
+     - TM1Fil.a, a1, b, c, d
+
+The block is cut into tiles of 200 um. In each tile the script takes the widest keep-out and then the
+sparsest pattern that bring the layer to 37% (35% on TopMetal1), so that the fill keeps away from the
+signal wires where the routing leaves room. Metal2 and Metal3 are routed densely enough that most
+tiles need a keep-out of 0.45 to 0.5 um there. Pieces that would break the filler width or spacing rules
+are dropped. Fill on Metal2 to Metal5 stays out of the SRAM outlines, and TopMetal1 fill may pass over
+them.
+
+Timing does not see the fill, because sign-off extracts the database. Fill couples to the signal wires
+beside, above and below it, and drawn as grounded shapes in a copy of the database it added 10.9% to
+the nets' capacitance of route-5 and cost the worst setup path 0.36 ns at the slow corner. Three
+measures carry that into the layout. The flow repairs setup with a margin of 0.3 ns after the clock
+tree and after global routing. The ECO stage places the fill on the base GDS, reads it back as grounded
+shapes into its extraction of the slow corner, and repairs setup against that. ``make fill-timing``
+times the final layout with its own fill in the same way and fails on any negative slack. Grounded fill
+couples more than floating fill, so the figures it gives are a bound.
+
 Clocking
 --------
 

@@ -7,6 +7,8 @@ description. These notes give what the top needs to place, connect and time it.
 
 Every figure below comes from the signed layout of release 1.1, run route-5: the flow's finish at
 commit b23218b with the ECO stage's repair at commit febe79a (the ECO variant), and names that run.
+The metal fill, the spare cells and the antenna areas on the pins are new since release 1.1, and their
+sections give the figures of run route-6, which is not signed off.
 This command prints the clock, port, strap, pin and chain figures again from any routed database (DB, default the ECO variant's ``6_final.odb``), on two
 threads and without writing into the flow's folders::
 
@@ -26,11 +28,11 @@ for each corner. The view checks in tests/views compare them with the layout.
      - contents
    * - GDS
      - ``fbc.gds``
-     - the whole layout, SRAM macros included
+     - the whole layout, SRAM macros and metal fill included
    * - LEF abstract
      - ``fbc.lef``
-     - outline, every signal pin on its layer and edge, the supply pins on TopMetal1, obstructions over
-       Metal1 to Metal5 and TopMetal1
+     - outline, every signal pin on its layer and edge with the gate and diffusion areas of its net, the
+       supply pins on TopMetal1, obstructions over Metal1 to Metal5 and TopMetal1
    * - Liberty
      - ``fbc_slow.lib``, ``fbc_fast.lib``, ``fbc_typ.lib``
      - ``func`` mode: setup and hold of each input and clock-to-output delay of each output against
@@ -44,6 +46,9 @@ for each corner. The view checks in tests/views compare them with the layout.
    * - SDC
      - ``fbc_func.sdc``, ``fbc_shift.sdc``
      - one file for each mode, readable without the sign-off tools
+   * - spare cells
+     - ``fbc_spares.txt``
+     - every spare cell with its master, placed origin and orientation
 
 The kit's extraction rules hold one nominal corner, so the slow and fast SPEF scale the extracted
 capacitance by 1.12 and 0.88, as sign-off does.
@@ -316,10 +321,80 @@ The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, so
 the block on TopMetal2 alone. The core sits at least 10 um inside the outline and the pins are on the
 outline, so the block needs no halo of its own. The top places no cell inside the outline.
 
-The block's GDS has no metal fill. The kit's density deck, run on route-5's GDS, gives 11 to 18% on
-Metal2 to Metal5 and 10% on TopMetal1 inside the outline, under the minimums of 35% and 25% (the
-record of the stricter antenna and density decks on route-5 in runs/), so the block does not meet the
-density rules as delivered, and fill inside the outline is still to be added.
+The GDS holds the block's own metal fill on Metal2 to Metal5 and TopMetal1, drawn as plain shapes on
+the kit's filler datatype in the top cell ``fbc``. Fill on Metal2 to Metal5 stays out of the SRAM
+outlines. Metal1, Activ and GatPoly are over their minimums with the cells alone and have no fill.
+TopMetal2 has no shape inside the outline. The top draws its straps there and fills the rest of
+TopMetal2 over the block to the kit's 25% (rule ``TM2.c``), as it does over the rest of the die.
+
+.. list-table:: Density inside the outline, run route-6 (fill report of the ECO stage)
+   :header-rows: 1
+
+   * - layer
+     - without fill
+     - with fill
+     - lowest 800 um window
+     - fill
+   * - Metal1
+     - 39.1%
+     - 39.1%
+     - 38.6%
+     - none
+   * - Metal2
+     - 13.3%
+     - 39.0%
+     - 38.1%
+     - 731,677 um2 in 84,840 shapes
+   * - Metal3
+     - 17.6%
+     - 36.7%
+     - 34.0%
+     - 542,893 um2 in 58,128 shapes
+   * - Metal4
+     - 11.6%
+     - 39.6%
+     - 38.6%
+     - 797,280 um2 in 58,984 shapes
+   * - Metal5
+     - 10.9%
+     - 37.4%
+     - 35.2%
+     - 754,925 um2 in 53,222 shapes
+   * - TopMetal1
+     - 10.3%
+     - 38.5%
+     - no window rule
+     - 803,088 um2 in 13,090 shapes
+
+The rules are 35% to 60% on Metal1 to Metal5, 25% to 70% on TopMetal1, and 25% to 75% of metal and fill
+in every 800 um window. The fill is in the GDS alone, so the database, the DEF and the SPEF views hold
+none of it. Its capacitance was bounded by drawing it as grounded shapes in a copy of the database
+(``make fill-timing``), and the ECO stage repairs setup against that bound, so the Liberty and SPEF
+views, which leave it out, are optimistic by up to the figures of that check.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 1,608 spare cells in 67 clusters of 24 (flip-flops, muxes, two- and three-input gates,
+an XOR, inverters, a buffer and their tie cells), so that a functional fix can be made in the metal
+layers alone. Every standard cell has a cluster within 200 um. ``fbc_spares.txt`` in the views lists
+each spare cell with its master and place. Their inputs are tied, their outputs open, and the spare
+flip-flops sit on leaves of the clock tree and in no scan chain. A metal-only fix takes the nearest
+cluster, clears ``dont_touch`` on the cells and tie nets that it reconnects, moves their inputs from the
+tie net onto the logic, connects the outputs and reroutes only the nets that it touched, so Metal1 and
+everything below stay as they are. The section Spare cells of the floorplan notes gives the mix and the
+spread.
+
+Antennas at the pins
+~~~~~~~~~~~~~~~~~~~~
+
+Each signal pin of the abstract carries the gate area (``ANTENNAGATEAREA``) and diffusion area
+(``ANTENNADIFFAREA``) of the cells and diodes that its net reaches inside the block, so the top's
+antenna check and repair can count them. The abstract gives no partial metal areas, and the block's own
+wire on a port net runs from about 50 um (the median) up to 1.37 mm (``scan_out[2]``, with ``out_q[4]``
+at 1.31 mm and ``scan_in[4]`` at 1.24 mm, route-6). The top's check therefore counts only its own metal
+against the gate area, and a long top net into an input needs a diode at the pin or a jumper to a
+higher metal near it.
 
 Scan
 ----
