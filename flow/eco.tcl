@@ -1,8 +1,9 @@
 # Run through ORFS (make run RUN_SCRIPT=flow/eco.tcl FLOW_VARIANT=eco) on a copy of the routed
-# database as 5_0_routed.odb; writes 5_route.odb and 5_route.sdc for the stock finish.
+# database as 5_0_routed.odb (or ECO_INPUT); writes 5_route.odb and 5_route.sdc for the stock finish.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_0_routed.odb
+set routed $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_0_routed.odb"}]
+read_db $routed
 set block [ord::get_db_block]
 set work $::env(OBJECTS_DIR)/eco
 file mkdir $work
@@ -228,7 +229,7 @@ proc setup_missed {tag figures} {
   return $missed
 }
 
-set odb $::env(RESULTS_DIR)/5_0_routed.odb
+set odb $routed
 set tag routed
 extract_routed $odb $tag
 set figures [time_routed $odb $tag]

@@ -41,15 +41,34 @@ timing=$work/reports/ihp-sg13g2/fbc/eco/eco_timing.txt
 [ -f "$timing" ] || { echo "eco: the repair wrote no timing report"; exit 1; }
 cat "$timing"
 
-# FINISH
-$orfs do-finish
-$orfs do-gds
-[ -f "$eco/6_final.gds" ] || { echo "eco: no GDS written"; exit 1; }
-
-# METAL FILL
+# FINISH AND METAL FILL
 # The fill goes into the GDS alone. 6_1_merged.gds keeps the layout without it.
-rm "$eco/6_final.gds"
-"$PYTHON_EXE" scripts/metal_fill.py --rules flow/metal_fill.json --in "$eco/6_1_merged.gds" --out "$eco/6_final.gds" \
-  --report "$reports/metal_fill.txt" --threads "$NUM_CORES" || { echo "eco: the fill failed"; exit 1; }
-cat "$reports/metal_fill.txt"
+finish() {
+  $orfs do-finish
+  $orfs do-gds
+  [ -f "$eco/6_final.gds" ] || { echo "eco: no GDS written"; exit 1; }
+  rm "$eco/6_final.gds"
+  "$PYTHON_EXE" scripts/metal_fill.py --rules flow/metal_fill.json --in "$eco/6_1_merged.gds" --out "$eco/6_final.gds" \
+    --report "$reports/metal_fill.txt" --threads "$NUM_CORES" || { echo "eco: the fill failed"; exit 1; }
+  cat "$reports/metal_fill.txt"
+}
+finish
+
+# TIMING WITH THE FINAL FILL
+# The repair read the base's fill, dropped around the nets that it rerouted, which can read better
+# than the final fill (0.12 ns on route-6). Where the final layout misses a slack with its own fill,
+# the stage repairs its own result once more against that fill and finishes it again.
+fill_check=$work/objects/ihp-sg13g2/fbc/eco/fill_timing
+if ! scripts/fill_timing.sh --odb "$eco/6_final.odb" --gds "$eco/6_final.gds" --out "$fill_check" \
+    --threads "$NUM_CORES" > "$reports/fill_timing.log" 2>&1; then
+  tail -n 3 "$reports/fill_timing.log"
+  "$PYTHON_EXE" scripts/fill_timing.py boxes "$eco/6_final.gds" "$eco/5_5_fill.tsv" || { echo "eco: no fill boxes"; exit 1; }
+  cp "$timing" "$reports/eco_timing_first.txt"
+  ECO_INPUT=5_route.odb ECO_FILL_BOXES=$PWD/$eco/5_5_fill.tsv $orfs run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+  cat "$timing"
+  finish
+  scripts/fill_timing.sh --odb "$eco/6_final.odb" --gds "$eco/6_final.gds" --out "$fill_check" \
+    --threads "$NUM_CORES" > "$reports/fill_timing.log" 2>&1 || { tail -n 3 "$reports/fill_timing.log"; echo "eco: the layout misses a slack with its fill"; exit 1; }
+fi
+tail -n 1 "$reports/fill_timing.log"
 echo "$now" > "$stamp"
