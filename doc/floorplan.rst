@@ -311,7 +311,8 @@ beside, above and below it, and drawn as grounded shapes in a copy of the databa
 the nets' capacitance of route-5 and cost the worst setup path 0.36 ns at the slow corner. Three
 measures carry that into the layout. The flow repairs setup with a margin of 0.3 ns after the clock
 tree and after global routing. The ECO stage places the fill on the base GDS, reads it back as grounded
-shapes into its extraction of the slow corner, and repairs setup against that. ``make fill-timing``
+shapes into its extraction of the slow corner, and repairs setup against that. It then times the final
+layout with its own fill and, where a slack misses, repairs its result once more against that fill. ``make fill-timing``
 times the final layout with its own fill in the same way and fails on any negative slack. Grounded fill
 couples more than floating fill, so the figures it gives are a bound.
 
