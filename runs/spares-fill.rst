@@ -251,3 +251,6 @@ The worst path with the fill is ``u_refresh.capture_a[0]`` to ``u_refresh.ring[2
 +0.096 ns), and register-to-register hold loses at most 8 ps at any one endpoint (slow corner). The fill delays the
 clock tree by 0.09 ns on the mean at the slow corner (1.698 to 1.786 ns), and widens the spread of
 arrivals from 0.347 to 0.358 ns.
+
+runs/route-6.png is route-6's routed layout, drawn from the final DEF by scripts/layout_picture.py, so
+it shows no metal fill.
