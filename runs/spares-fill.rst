@@ -254,3 +254,13 @@ arrivals from 0.347 to 0.358 ns.
 
 runs/route-6.png is route-6's routed layout, drawn from the final DEF by scripts/layout_picture.py, so
 it shows no metal fill.
+
+Stricter antenna deck
+---------------------
+
+``make strict-antenna`` (scripts/strict_antenna.sh) on route-6's filled GDS took 34 minutes and passed.
+It marked three gates, two shapes each, all under the cumulative rule up to Metal4 and above, at ratios
+of 213.9 (1068.3, 118.0 um), 208.4 (147.9, 122.2 um) and 200.2 (1081.5, 166.9 um) against 200, so none
+is over the 220 that may stand and no diode was added. Route-5 had four such gates, at up to 213.9.
+Its first run stopped without a report, because the deck wrote it relative to the GDS's folder, and the
+script failed on the missing report.
