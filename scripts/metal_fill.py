@@ -46,12 +46,12 @@ def check_rules(config):
             if cell[side] > limits["max_width"]["value"]:
                 problems.append(f"{name}: cell {side} {cell[side]} um is over "
                                 f"{limits['max_width']['rule']} ({limits['max_width']['value']} um)")
-        for space in cell["spaces"]:
-            if space < limits["min_space"]["value"]:
-                problems.append(f"{name}: cell space {space} um is under "
-                                f"{limits['min_space']['rule']} ({limits['min_space']['value']} um)")
-        if not cell["spaces"] or sorted(cell["spaces"], reverse=True) != cell["spaces"]:
-            problems.append(f"{name}: cell spaces must go from the largest to the smallest")
+        if cell["space"] < limits["min_space"]["value"]:
+            problems.append(f"{name}: cell space {cell['space']} um is under "
+                            f"{limits['min_space']['rule']} ({limits['min_space']['value']} um)")
+        if not cell["one_in"] or sorted(cell["one_in"], reverse=True) != cell["one_in"] \
+                or not set(cell["one_in"]) <= {1, 2, 4}:
+            problems.append(f"{name}: patterns must be one cell in 4, 2 or 1, sparsest first")
         if not entry["keepouts_um"]:
             problems.append(f"{name}: no keep-out")
         for keepout in entry["keepouts_um"]:
@@ -60,7 +60,7 @@ def check_rules(config):
                                 f"{limits['space_to_metal']['rule']} ({limits['space_to_metal']['value']} um)")
         if sorted(entry["keepouts_um"], reverse=True) != entry["keepouts_um"]:
             problems.append(f"{name}: keep-outs must go from the largest to the smallest")
-        values = [cell["width"], cell["height"], entry["edge_margin_um"]] + cell["spaces"] + entry["keepouts_um"]
+        values = [cell["width"], cell["height"], cell["space"], entry["edge_margin_um"]] + entry["keepouts_um"]
         values.append(limits["min_width"]["value"] / 2)
         for value in values:
             if not on_grid(value, grid):
@@ -133,17 +133,27 @@ def metal_area(entry, frame):
     return metal.area()
 
 
-def mask_cells(tile, origin, width, height, space, inside):
+def mask_cells(tile, origin, width, height, space, inside, one_in):
+    # Sparser patterns keep every cell of the one grid that one_in selects (every cell, a
+    # checkerboard, or one cell in each block of four), so that the cells of neighbouring tiles
+    # never meet whatever pattern each tile takes.
     pitch_x = width + space
     pitch_y = height + space
-    first_x = origin.x + max(0, math.ceil((tile.left - origin.x) / pitch_x)) * pitch_x
-    first_y = origin.y + max(0, math.ceil((tile.bottom - origin.y) / pitch_y)) * pitch_y
+    first_column = max(0, math.ceil((tile.left - origin.x) / pitch_x))
+    first_row = max(0, math.ceil((tile.bottom - origin.y) / pitch_y))
     cells = db.Region()
-    for y in range(first_y, tile.top, pitch_y):
-        for x in range(first_x, tile.right, pitch_x):
+    row = first_row
+    while origin.y + row * pitch_y < tile.top:
+        column = first_column
+        while origin.x + column * pitch_x < tile.right:
+            kept = {1: True, 2: (row + column) % 2 == 0, 4: row % 2 == 0 and column % 2 == 0}[one_in]
+            x = origin.x + column * pitch_x
+            y = origin.y + row * pitch_y
             box = db.Box(x, y, x + width, y + height)
-            if inside.contains(box.p1) and inside.contains(box.p2):
+            if kept and inside.contains(box.p1) and inside.contains(box.p2):
                 cells.insert(box)
+            column += 1
+        row += 1
     return cells
 
 
@@ -178,7 +188,8 @@ def fill_tile(job):
     # leaves its cell, so that no two tiles place fill in one cell.
     margin = to_dbu(entry["edge_margin_um"])
     inside = chip.enlarged(-margin, -margin)
-    patterns = [mask_cells(tile, inside.p1, width, height, to_dbu(space), inside) for space in cell["spaces"]]
+    patterns = [mask_cells(tile, inside.p1, width, height, to_dbu(cell["space"]), inside, one_in)
+                for one_in in cell["one_in"]]
     if patterns[-1].is_empty():
         return result
 
@@ -366,8 +377,8 @@ def main():
             continue
         cell = entry["cell"]
         spread = ", ".join(f"{keepout:g} um in {count}" for keepout, count in sorted(keepout_tiles[entry["layer"]].items()))
-        lines.append(f"{entry['name']:<10} cells {cell['width']:g} x {cell['height']:g} um at "
-                     f"{' or '.join(f'{space:g}' for space in cell['spaces'])} um, "
+        lines.append(f"{entry['name']:<10} cells {cell['width']:g} x {cell['height']:g} um at {cell['space']:g} um, "
+                     f"one in {' or '.join(str(one_in) for one_in in cell['one_in'])}, "
                      f"keep-out by tile {spread}")
     lines.append("")
     for miss in misses:
