@@ -218,8 +218,9 @@ route-3 and route-5 the worst of ``signoff`` over both modes and all corners.
      - 0
      - +0.058 fast
      - 0
-     - see signoff-route-6.txt
-     - ECO stage ended with one SRAM output over its load limit (``u_tap_a`` ``A_DOUT[23]``, 66.7 fF)
+     - 797 filler-rule markers (fill squares of neighbouring tiles at different pitches)
+     - ``make signoff``: SIGNOFF FAIL, 27 checks pass, ``drc`` and ``electrical`` fail (``u_tap_a``
+       ``A_DOUT[23]`` 66.7 fF against 64 fF, left by the ECO stage); LVS passes with the fill
 
 Records:
 

@@ -264,3 +264,72 @@ of 213.9 (1068.3, 118.0 um), 208.4 (147.9, 122.2 um) and 200.2 (1081.5, 166.9 um
 is over the 220 that may stand and no diode was added. Route-5 had four such gates, at up to 213.9.
 Its first run stopped without a report, because the deck wrote it relative to the GDS's folder, and the
 script failed on the missing report.
+
+Sign-off of route-6
+-------------------
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` on route-6 ended SIGNOFF FAIL, with 27 checks passed and two
+failed (runs/signoff-route-6.txt). The reset, clock-tree, floorplan, layer-plan and fill-timing checks
+passed. The scan-shift check failed because it counted the 134 spare flip-flops as missing from the
+chains, and it passed once it counted them apart. LVS passed with the fill, and so did slack in
+every mode and corner.
+
+- ``electrical``: ``u_tap_a`` ``A_DOUT[23]`` at 66.66 fF against 64 fF, slow corner, both modes (the miss
+  that the ECO stage left).
+- ``drc``: 797 markers of the filler rules, ``MnFil.a1``, ``a2`` and ``b`` on Metal2 to Metal5. The
+  patterns that each tile chose had their own pitch, so squares of neighbouring tiles met or nearly met
+  at the tile edges. The first fill of route-5 used one pitch everywhere and was clean. The script now
+  thins one grid (every cell, a checkerboard, or one cell in four), so every tile's squares lie on the
+  same pitch. On route-6's GDS filled again that way, the filler rules of the kit's extra deck, run by
+  hand from a run-time extract of the deck, gave 0 errors, against 192 on route-6's own fill.
+
+The figures that the run wrote to runs/signoff.csv were not kept, because the run did not sign off.
+Setup +0.207 ns and hold +0.058 ns are its worst slacks, 78.5 mW its power, 1.287 mm2 its cell area and 3.87 m its
+wire.
+
+.. list-table:: ECO stage's final report against sign-off on route-6 (ns)
+   :header-rows: 1
+
+   * - mode, corner
+     - stage setup
+     - sign-off setup
+     - stage hold
+     - sign-off hold
+   * - func, slow
+     - 0.2067
+     - 0.2067
+     - 0.2985
+     - 0.2985
+   * - func, typical
+     - 2.3660
+     - 2.3660
+     - 0.1464
+     - 0.1464
+   * - func, fast
+     - 2.9398
+     - 2.9398
+     - 0.0580
+     - 0.0580
+   * - shift, slow
+     - 3.4265
+     - 3.4265
+     - 0.2984
+     - 0.2984
+   * - shift, typical
+     - 5.2494
+     - 5.2494
+     - 0.1463
+     - 0.1463
+   * - shift, fast
+     - 6.2887
+     - 6.2887
+     - 0.0580
+     - 0.0580
+
+``make check-views`` passed on route-6's views (LEF, antenna areas, netlists within 1.6 ps of the signed
+slacks, Liberty within 20.8 ps). The port budgets of the views' SDC now count from a spare flip-flop's
+clock pin (``spare_r0c01_dfrbp_1_0``), the register nearest the mean clock arrival.
+
+The same GDS, filled again, judged with the density rules on by a scratch copy of the density
+configuration that points at it (``--only drc``, 27 minutes), failed ``TM2.c`` alone (TopMetal2 at 0%,
+the top's): every density rule of Metal1 to TopMetal1 and the main deck's filler rules passed.
