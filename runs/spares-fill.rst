@@ -333,3 +333,5 @@ clock pin (``spare_r0c01_dfrbp_1_0``), the register nearest the mean clock arriv
 The same GDS, filled again, judged with the density rules on by a scratch copy of the density
 configuration that points at it (``--only drc``, 27 minutes), failed ``TM2.c`` alone (TopMetal2 at 0%,
 the top's): every density rule of Metal1 to TopMetal1 and the main deck's filler rules passed.
+``scripts/fill_timing.sh`` on route-6 with that fill passed too: the fill adds 11.2% to the nets'
+capacitance, and func setup at the slow corner reads +0.032 ns with it (+0.207 ns without).
