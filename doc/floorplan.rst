@@ -280,22 +280,22 @@ none of it. The rules are in flow/metal_fill.json, each figure beside the kit ru
 
    * - layer
      - fill squares
-     - square spacing tried
+     - patterns tried
      - keep-out from drawn metal tried
      - kit rules met
    * - Metal2, Metal3
-     - 5 x 5 um, pieces at least 1 um wide
-     - 4, 2, 1, 0.5 um
+     - 5 x 5 um at a 5.5 um pitch, pieces at least 1 um wide
+     - one square in four, a checkerboard, every square
      - 1.5, 1.0, 0.7, 0.5 um (Metal3 also 0.45 um)
      - MnFil.a1, a2, b, c, d
    * - Metal4, Metal5
-     - 5 x 5 um, pieces at least 1 um wide
-     - 4, 2, 1, 0.5 um
+     - 5 x 5 um at a 5.5 um pitch, pieces at least 1 um wide
+     - one square in four, a checkerboard, every square
      - 2.0, 1.5, 1.0, 0.7 um
      - MnFil.a1, a2, b, c, d
    * - TopMetal1
-     - 8 x 8 um
-     - 3.5 um
+     - 8 x 8 um at an 11.5 um pitch
+     - every square
      - 4 um
      - TM1Fil.a, a1, b, c, d
 
@@ -303,8 +303,9 @@ The block is cut into tiles of 200 um. In each tile the script takes the widest 
 sparsest pattern that bring the layer to 37% (35% on TopMetal1), so that the fill keeps away from the
 signal wires where the routing leaves room. Metal2 and Metal3 are routed densely enough that most
 tiles need a keep-out of 0.45 to 0.5 um there. Pieces that would break the filler width or spacing rules
-are dropped. Fill on Metal2 to Metal5 stays out of the SRAM outlines, and TopMetal1 fill may pass over
-them.
+are dropped. Every pattern thins the same grid, so squares of neighbouring tiles never meet (route-6's
+fill, with a pitch of its own for each pattern, broke the filler rules at 797 places). Fill on Metal2 to
+Metal5 stays out of the SRAM outlines, and TopMetal1 fill may pass over them.
 
 Timing does not see the fill, because sign-off extracts the database. Fill couples to the signal wires
 beside, above and below it, and drawn as grounded shapes in a copy of the database it added 10.9% to
