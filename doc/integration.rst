@@ -327,7 +327,7 @@ outlines. Metal1, Activ and GatPoly are over their minimums with the cells alone
 TopMetal2 has no shape inside the outline. The top draws its straps there and fills the rest of
 TopMetal2 over the block to the kit's 25% (rule ``TM2.c``), as it does over the rest of the die.
 
-.. list-table:: Density inside the outline, run route-6 (fill report of the ECO stage)
+.. list-table:: Density inside the outline, route-6's GDS filled by the fill script of commit d67cf14
    :header-rows: 1
 
    * - layer
@@ -342,24 +342,24 @@ TopMetal2 over the block to the kit's 25% (rule ``TM2.c``), as it does over the 
      - none
    * - Metal2
      - 13.3%
-     - 39.0%
+     - 39.3%
      - 38.1%
-     - 731,677 um2 in 84,840 shapes
+     - 740,432 um2 in 85,882 shapes
    * - Metal3
      - 17.6%
-     - 36.7%
+     - 37.1%
      - 34.0%
-     - 542,893 um2 in 58,128 shapes
+     - 556,055 um2 in 59,413 shapes
    * - Metal4
      - 11.6%
+     - 41.5%
      - 39.6%
-     - 38.6%
-     - 797,280 um2 in 58,984 shapes
+     - 849,520 um2 in 63,324 shapes
    * - Metal5
      - 10.9%
-     - 37.4%
-     - 35.2%
-     - 754,925 um2 in 53,222 shapes
+     - 39.9%
+     - 36.1%
+     - 827,471 um2 in 58,141 shapes
    * - TopMetal1
      - 10.3%
      - 38.5%
