@@ -335,3 +335,7 @@ configuration that points at it (``--only drc``, 27 minutes), failed ``TM2.c`` a
 the top's): every density rule of Metal1 to TopMetal1 and the main deck's filler rules passed.
 ``scripts/fill_timing.sh`` on route-6 with that fill passed too: the fill adds 11.2% to the nets'
 capacitance, and func setup at the slow corner reads +0.032 ns with it (+0.207 ns without).
+
+``tests/eco/run.sh`` (what ``make eco-test`` runs) with the changed stage, on the copy of route-6's
+result that the fixed stage had repaired, passed: the resized buffer's 2 nets were rerouted, the other
+93,365 nets kept their wires, and the router ended with 0 violations.
