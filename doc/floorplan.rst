@@ -240,7 +240,7 @@ clusters in a row, 151 um between rows), and two more close the gaps that the ma
 standard cell then has a cluster within 200 um, measured as Manhattan distance to the cluster's centre.
 Clusters keep out of the macros' keep-outs and of the half-density bands in front of the SRAM pins.
 
-.. list-table:: Spare cells, run ``route-6`` (placed database)
+.. list-table:: Spare cells, runs ``route-6`` and ``route-7`` (one placed database, byte for byte the same in both)
    :header-rows: 1
 
    * - item
@@ -316,6 +316,9 @@ shapes into its extraction of the slow corner, and repairs setup against that. I
 layout with its own fill and, where a slack misses, repairs its result once more against that fill. ``make fill-timing``
 times the final layout with its own fill in the same way and fails on any negative slack. Grounded fill
 couples more than floating fill, so the figures it gives are a bound.
+On route-7, the layout of release 1.2, the fill added 11.2% to the nets' capacitance and took the worst
+setup from +0.207 ns to +0.032 ns; the stage's check passed, so its second repair did not run, and it has
+not run on any layout yet (runs/route-7.rst).
 
 Clocking
 --------

@@ -5,10 +5,9 @@ The block is hardened flat and handed to the chip's top level as a hard macro of
 with its six SRAMs inside. Its ports, registers and link words are in the Barnaul-FBC interface
 description. These notes give what the top needs to place, connect and time it.
 
-Every figure below comes from the signed layout of release 1.1, run route-5: the flow's finish at
-commit b23218b with the ECO stage's repair at commit febe79a (the ECO variant), and names that run.
-The metal fill, the spare cells and the antenna areas on the pins are new since release 1.1, and their
-sections give the figures of run route-6, which is not signed off.
+Every figure below comes from the signed layout of release 1.2, run route-7: a clean checkout of
+commit b549b0e built from synthesis to the ECO variant in an empty build folder, and names that run.
+Where a section compares with release 1.1, it names route-5, that release's layout.
 This command prints the clock, port, strap, pin and chain figures again from any routed database (DB, default the ECO variant's ``6_final.odb``), on two
 threads and without writing into the flow's folders::
 
@@ -56,7 +55,7 @@ capacitance by 1.12 and 0.88, as sign-off does.
 Pins
 ----
 
-Figures from route-5.
+Figures from route-7.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +91,7 @@ with routed parasitics, in ``func``. The sinks are every flip-flop and SRAM cloc
 over the flip-flops, midway between early and late arrival, and it is the reference of the port budgets
 below.
 
-.. list-table:: Clock insertion delay in ns, run route-5
+.. list-table:: Clock insertion delay in ns, run route-7
    :header-rows: 1
 
    * - corner
@@ -100,34 +99,35 @@ below.
      - latest sink
      - mean over flip-flops
    * - slow (1.08 V, 125 C)
-     - 1.555
-     - 1.898
-     - 1.680
+     - 1.561
+     - 1.908
+     - 1.698
    * - fast (1.32 V, -40 C)
-     - 0.704
-     - 0.863
-     - 0.770
+     - 0.710
+     - 0.878
+     - 0.784
    * - typical (1.2 V, 25 C)
-     - 1.017
-     - 1.241
-     - 1.099
+     - 1.023
+     - 1.254
+     - 1.115
 
 The earliest sink is the ``A_CLK`` pin of the spectrum A SRAM (``u_spectrum_a.u_macro``) at every
-corner, and the latest a flip-flop of the refresh engine's ring (``u_refresh.ring[2][14]`` at the slow
-corner, ``u_refresh.ring[1][14]`` at the fast and typical ones). The requirements allow at most 2.7 ns
-of insertion delay and 0.6 ns of skew, and the slow corner has 0.344 ns of skew over flip-flops and
-SRAM clock pins (``make clock-tree``).
+corner, and the latest a flip-flop of the refresh engine's butterfly (``u_refresh.u_butterfly.m1_d_high[9]``
+at the slow corner, ``u_refresh.u_butterfly.m1_a_low[24]`` at the fast and typical ones). The mean
+counts the 134 spare flip-flops too, which sit on leaves of the tree like the others. The requirements
+allow at most 2.7 ns of insertion delay and 0.6 ns of skew, and the slow corner has 0.347 ns of skew
+over flip-flops and SRAM clock pins (``make clock-tree``).
 
 Timing at the boundary
 ----------------------
 
 Each budget is the external delay that the SDC sets against the block's mean clock arrival (see the
 interface description, section Ports). At the slow corner an ``rx_*`` input must therefore arrive at the
-pin no later than 1.680 + 3.3 = 4.980 ns after the edge at ``clk``, and an ``out_*`` output gives the top
+pin no later than 1.698 + 3.3 = 4.998 ns after the edge at ``clk``, and an ``out_*`` output gives the top
 3.75 ns before the next edge at the mean arrival. The minimum external delay is 0, so the top holds each
 input until the mean arrival. The slack is what the block has left inside it with those budgets.
 
-.. list-table:: Worst slack in ns at the ports, ``func`` mode, run route-5
+.. list-table:: Worst slack in ns at the ports, ``func`` mode, run route-7
    :header-rows: 1
 
    * - interface
@@ -136,20 +136,20 @@ input until the mean arrival. The slack is what the block has left inside it wit
      - hold slack, slow / fast / typical
    * - ``rx_*`` in
      - 3.3
-     - 2.585 / 3.972 / 3.482
-     - 0.625 / 0.171 / 0.320
+     - 2.240 / 3.873 / 3.287
+     - 0.638 / 0.152 / 0.336
    * - ``ref_*`` in
      - 4.2
-     - 1.267 / 2.935 / 2.352
-     - 0.686 / 0.163 / 0.339
+     - 1.351 / 2.974 / 2.391
+     - 0.681 / 0.198 / 0.387
    * - ``out_*`` out
      - 3.75
-     - 1.915 / 3.425 / 2.860
-     - 0.968 / 0.332 / 0.556
+     - 1.948 / 3.450 / 2.903
+     - 0.903 / 0.332 / 0.520
    * - ``alarm`` out
      - 4.5
-     - 2.717 / 3.245 / 3.046
-     - 0.595 / 0.218 / 0.359
+     - 2.640 / 3.189 / 2.999
+     - 0.603 / 0.243 / 0.363
 
 The test and scan ports take 30% of the period on the top's side. ``rst_n`` has no budget and is bounded
 at 8.0 ns to every register it reaches.
@@ -163,7 +163,7 @@ port of the routed block and takes every arc at those slews. Setup and hold are 
 top-level timer uses them at any slew without warning, and only the clock-to-output delays are tables.
 The model carries no ``max_transition`` or ``max_capacitance`` on its pins.
 
-.. list-table:: Form and operating point of each arc, views of run route-5
+.. list-table:: Form and operating point of each arc, views of run route-7
    :header-rows: 1
 
    * - arc
@@ -173,19 +173,19 @@ The model carries no ``max_transition`` or ``max_capacitance`` on its pins.
      - fast
    * - ``clk`` slew at the pin, under every arc
      - one value for each edge
-     - 166.8 ps rise, 140.8 ps fall
-     - 100.8 ps rise, 81.6 ps fall
-     - 60.9 ps rise, 50.4 ps fall
+     - 166.3 ps rise, 140.4 ps fall
+     - 100.2 ps rise, 81.3 ps fall
+     - 60.5 ps rise, 50.1 ps fall
    * - setup and hold of ``rx_*`` and ``ref_*``
      - scalar for each data edge
-     - rising data slew 32 to 75 ps
-     - 20 to 45 ps
-     - 13 to 28 ps
+     - rising data slew 32 to 56 ps
+     - 20 to 34 ps
+     - 13 to 22 ps
    * - setup and hold of ``scan_in`` (``scan_en`` = 0)
      - scalar for each data edge
-     - 37 to 274 ps
-     - 23 to 156 ps
-     - 15 to 83 ps
+     - 37 to 292 ps
+     - 23 to 165 ps
+     - 15 to 89 ps
    * - clock to ``out_*``, ``alarm``, ``scan_out``
      - delay and output slew over the total load, seven points from 1 fF to the output buffer's
        maximum capacitance (0.3 pF on ``buf_1``, 0.6 pF on ``buf_2``, 2.4 pF on ``buf_8``), one value
@@ -195,24 +195,24 @@ The model carries no ``max_transition`` or ``max_capacitance`` on its pins.
      - as slow
    * - ``clk`` insertion, early and late
      - scalar
-     - 1.385 and 1.713 ns
-     - 0.917 and 1.131 ns
-     - 0.645 and 0.796 ns
+     - 1.393 and 1.723 ns
+     - 0.924 and 1.144 ns
+     - 0.650 and 0.810 ns
 
 The slew ranges cover the rising edges of the bits of each group (falling edges are 10 to 20% faster),
 and each pin's own value is in
 ``logs/input_slew_<corner>.tcl`` of the views folder. Setup and hold carry the block's 5% derate and no
 uncertainty. The clock-to-output and insertion values carry no derate and leave out the board driver,
-which with the late derate gives the 1.555 and 1.898 ns of the clock table above. The ``rst_n`` arc is
+which with the late derate gives the 1.561 and 1.908 ns of the clock table above. The ``rst_n`` arc is
 not the 8.0 ns bound: the model writer turned that bound into an ordinary setup check against ``clk``,
 so the top bounds ``rst_n`` with its own constraint.
 
-Each output pin's capacitance is the block's own port net, up to 247 fF on ``out_*`` at the slow
+Each output pin's capacitance is the block's own port net, up to 265 fF on ``out_*`` at the slow
 corner. The timer adds it to the top's load before it looks up the table, so the load that the top may
 add before the lookup leaves the table (and the output buffer exceeds its limit) is the axis end less
 that pin capacitance:
 
-.. list-table:: Largest load the top may add at an output, views of run route-5
+.. list-table:: Largest load the top may add at an output, views of run route-7
    :header-rows: 1
 
    * - outputs
@@ -221,23 +221,23 @@ that pin capacitance:
      - fast
      - limiting pin
    * - ``out_*``
-     - 82 fF
-     - 105 fF
+     - 83 fF
+     - 106 fF
      - 129 fF
      - ``out_q[5]`` on ``sg13g2_buf_1``
    * - ``alarm``
-     - 277 fF
+     - 275 fF
+     - 278 fF
      - 280 fF
-     - 282 fF
      - ``alarm[0]``
    * - ``scan_out``
-     - 204 fF
-     - 214 fF
-     - 225 fF
+     - 202 fF
+     - 213 fF
+     - 223 fF
      - ``scan_out[7]``
 
 The flat block of run route-3 (netlist, SPEF and ``fbc_func.sdc``) was timed with the recorded slews
-replaced, to see what the scalar models miss; route-5 was not swept. A slower data input costs setup and gains hold at about 0.5 ps per ps of
+replaced, to see what the scalar models miss; route-5 and route-7 were not swept. A slower data input costs setup and gains hold at about 0.5 ps per ps of
 extra slew (150 ps at every ``rx_*`` and ``ref_*`` input cost 40 to 72 ps of setup at the slow corner),
 and a faster one does the reverse (``scan_in`` at 50 ps lost up to 44 ps of hold). A ``clk`` slew of
 50 ps moved the insertion 48 to 53 ps earlier at the slow corner, and 300 ps moved it 45 to 50 ps later
@@ -258,7 +258,7 @@ Metal5 straps of both nets across the core, each joined by a TopVia1 to every To
 net that it crosses, and a Metal5 grid over the SRAMs (doc/floorplan.rst, section Power grid). The
 TopMetal1 straps are the block's supply pins. TopMetal2 carries nothing in the block.
 
-.. list-table:: Core supply straps, run route-5
+.. list-table:: Core supply straps, run route-7
    :header-rows: 1
 
    * - net
@@ -308,11 +308,11 @@ analysis. The top's TopMetal2 straps keep
 TM2.bR), over the block as elsewhere.
 
 The requirements allow 3% of static drop on each rail for block and top together, since their drops
-add. The block measured 0.100% on ``VDD`` and 0.061% on ``VSS`` (route-5, sign-off's static analysis with
-ideal supplies at the TopMetal1 pins). The block keeps 0.2% for itself, so the top's grid and pads may take
-up to 2.8% on each rail to the block's straps. Sign-off gave 75.2 mW for the block in the bench's
-workload at the typical corner (route-5), of which 28.1 mW is in the clock tree. The fill holds 64,489
-``sg13g2_decap_8`` and 18,814 ``sg13g2_decap_4`` cells across the core.
+add. The block measured 0.177% on ``VDD`` and 0.073% on ``VSS`` (route-7, sign-off's static analysis with
+ideal supplies at the TopMetal1 pins; route-5 gave 0.100% and 0.061%). The block keeps 0.2% for itself, so
+the top's grid and pads may take up to 2.8% on each rail to the block's straps. Sign-off gave 78.5 mW for
+the block in the bench's workload at the typical corner (route-7), of which 30.4 mW is in the clock tree.
+The fill holds 62,419 ``sg13g2_decap_8`` and 18,523 ``sg13g2_decap_4`` cells across the core.
 
 Layers and keep-outs
 --------------------
@@ -327,7 +327,7 @@ outlines. Metal1, Activ and GatPoly are over their minimums with the cells alone
 TopMetal2 has no shape inside the outline. The top draws its straps there and fills the rest of
 TopMetal2 over the block to the kit's 25% (rule ``TM2.c``), as it does over the rest of the die.
 
-.. list-table:: Density inside the outline, route-6's GDS filled by the fill script of commit d67cf14
+.. list-table:: Density inside the outline, route-7's GDS (ECO stage's fill)
    :header-rows: 1
 
    * - layer
@@ -344,22 +344,22 @@ TopMetal2 over the block to the kit's 25% (rule ``TM2.c``), as it does over the 
      - 13.3%
      - 39.3%
      - 38.1%
-     - 740,432 um2 in 85,882 shapes
+     - 740,300 um2 in 85,901 shapes
    * - Metal3
      - 17.6%
      - 37.1%
      - 34.0%
-     - 556,055 um2 in 59,413 shapes
+     - 555,933 um2 in 59,429 shapes
    * - Metal4
      - 11.6%
      - 41.5%
      - 39.6%
-     - 849,520 um2 in 63,324 shapes
+     - 849,654 um2 in 63,335 shapes
    * - Metal5
      - 10.9%
      - 39.9%
      - 36.1%
-     - 827,471 um2 in 58,141 shapes
+     - 827,431 um2 in 58,131 shapes
    * - TopMetal1
      - 10.3%
      - 38.5%
@@ -370,7 +370,8 @@ The rules are 35% to 60% on Metal1 to Metal5, 25% to 70% on TopMetal1, and 25% t
 in every 800 um window. The fill is in the GDS alone, so the database, the DEF and the SPEF views hold
 none of it. Its capacitance was bounded by drawing it as grounded shapes in a copy of the database
 (``make fill-timing``), and the ECO stage repairs setup against that bound, so the Liberty and SPEF
-views, which leave it out, are optimistic by up to the figures of that check.
+views, which leave it out, are optimistic by up to the figures of that check (route-7: worst setup
++0.207 ns without the fill and +0.032 ns with it, hold at the worst endpoint better with it).
 
 Spare cells
 ~~~~~~~~~~~
@@ -392,7 +393,7 @@ Each signal pin of the abstract carries the gate area (``ANTENNAGATEAREA``) and 
 (``ANTENNADIFFAREA``) of the cells and diodes that its net reaches inside the block, so the top's
 antenna check and repair can count them. The abstract gives no partial metal areas, and the block's own
 wire on a port net runs from about 50 um (the median) up to 1.37 mm (``scan_out[2]``, with ``out_q[4]``
-at 1.31 mm and ``scan_in[4]`` at 1.24 mm, route-6). The top's check therefore counts only its own metal
+at 1.31 mm and ``scan_in[4]`` at 1.24 mm, route-7). The top's check therefore counts only its own metal
 against the gate area, and a long top net into an input needs a diode at the pin or a jumper to a
 higher metal near it.
 
@@ -402,7 +403,7 @@ Scan
 Every flip-flop is a scan flip-flop in one of eight chains, from ``scan_in[n]`` to ``scan_out[n]``. Each
 chain stays on one clock, so no chain crosses the refresh engine's clock gate.
 
-.. list-table:: Scan chains, run route-5
+.. list-table:: Scan chains, run route-7
    :header-rows: 1
 
    * - chains

@@ -339,3 +339,9 @@ capacitance, and func setup at the slow corner reads +0.032 ns with it (+0.207 n
 ``tests/eco/run.sh`` (what ``make eco-test`` runs) with the changed stage, on the copy of route-6's
 result that the fixed stage had repaired, passed: the resized buffer's 2 nets were rerouted, the other
 93,365 nets kept their wires, and the router ended with 0 violations.
+
+Route-7
+-------
+
+Run route-7 built the final commit of these changes (b549b0e) from a fresh clone in an empty build folder
+and signed off; its record is runs/route-7.rst.
