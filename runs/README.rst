@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the whole design. WNS and TNS are setup at the slow corner in the
 ``func`` mode from ``scripts/placed_timing.tcl`` (placement parasitics, ideal clocks), after the clock
 tree with propagated clocks, for route-1 the flow's own report after routing, and for route-2, eco-2,
-route-3 and route-5 the worst of ``signoff`` over both modes and all corners.
+route-3, route-5, route-6 and route-7 the worst of ``signoff`` over both modes and all corners (with the
+fill, the bound of ``make fill-timing`` in brackets).
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +222,27 @@ route-3 and route-5 the worst of ``signoff`` over both modes and all corners.
      - 797 filler-rule markers (fill squares of neighbouring tiles at different pitches)
      - ``make signoff``: SIGNOFF FAIL, 27 checks pass, ``drc`` and ``electrical`` fail (``u_tap_a``
        ``A_DOUT[23]`` 66.7 fF against 64 fF, left by the ECO stage); LVS passes with the fill
+   * - route-7
+     - e31e71e
+     - fresh clone of commit b549b0e in an empty build folder, synthesis to sign-off in one
+       ``make signoff SIGNOFF_ARGS="--record -j 8" NUM_CORES=8`` (3 h 48 min); stages to routing byte for
+       byte as route-6; ECO stage one round, 47 nets rerouted
+     - +0.207 (+0.032 with the fill)
+     - 0
+     - +0.058 fast
+     - 0
+     - 0 (main deck and extra rules, with the fill); density deck: only ``TM2.c`` open (the top's)
+     - SIGNOFF PASS, 28 checks (lock and record not compared: no locked limits beside the clone); own
+       checks pass; stricter antenna deck 213.9 at worst; views pass; the layout of release 1.2
+   * - route-7 release
+     - e31e71e
+     - ``signoff run signoff/fbc.toml --release -j 8`` on route-7 (commit b549b0e)
+     - +0.207
+     - 0
+     - +0.058 fast
+     - 0
+     - 0 (main deck; a release of this size leaves the extra rules out)
+     - SIGNOFF PASS, 30 checks, lock compared, record within bounds (18 figures), 45 minutes
 
 Records:
 
@@ -248,3 +270,11 @@ Records:
 - spares-fill.rst: the spare cells, the metal fill and its effect on timing, the ECO stage's hold miss
   on route-5 and its fix, and run route-6
 - signoff-route-6.txt: the log of ``make signoff`` on route-6
+- route-7.rst: the clean-checkout run of release 1.2: its ECO stage beside sign-off, the fill's timing by
+  endpoint class, the density and stricter antenna runs, the sign-off figures by class against route-5,
+  the views; route-7.png is its routed picture
+- signoff-route-7.txt: excerpt of ``make signoff --record`` on route-7
+- density-route-7.txt: ``signoff run signoff/fbc-density.toml --only drc`` on route-7, with the density
+  deck's figures by layer
+- strict-antenna-route-7.txt: the stricter antenna deck on route-7's GDS
+- signoff-release-1.2.txt: the log of ``signoff run --release`` on route-7

@@ -254,5 +254,13 @@ flat timing. The port budgets of the views' SDC count from ``spare_r0c01_dfrbp_1
 as the register nearest the mean clock arrival.
 
 
+Release run
+-----------
+
+``signoff run signoff/fbc.toml --release -j 8 --out build/signoff/release`` in the same clone, with the
+locked limits beside it, ended **SIGNOFF PASS** in 45 minutes: 30 checks passed, ``lock`` among them, and
+``record`` with its 18 figures within bounds; ``frozen``, ``rebuilt``, ``levels`` and ``faults`` were not
+applicable. As a release of over 10,000 cells it ran DRC without the extra rules (runs/signoff-release-1.2.txt).
+
 runs/route-7.png is route-7's routed layout, drawn from the final DEF by scripts/layout_picture.py, so
 it shows no metal fill.
