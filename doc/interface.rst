@@ -140,7 +140,8 @@ Reference link
      - 0 to 2
      - frame mark. If the ensemble is enabled and a frame mark of it has left on ``out_*`` since the
        enable, the mark takes the index of the latest such output mark, aligns or realigns the ensemble
-       and is written like a sample. Otherwise it is dropped.
+       and is written like a sample. Otherwise it is dropped. An output mark counts as left from the
+       edge after the one that launches it.
    * - 0 or 1
      - 3
      - dropped
@@ -228,7 +229,8 @@ Ensemble registers
 ------------------
 
 Tags 0 to 2. A register marked "disabled only" refuses a write while ``CTRL.enable`` of its ensemble
-is 1. An address not listed reads 0 and ignores writes.
+is 1. An address not listed reads 0 and ignores writes. Data bits above a register's listed bits are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +248,9 @@ is 1. An address not listed reads 0 and ignores writes.
      - 0
      - enable. A change from 0 to 1 restarts the sample index at 0 with the next receive sample and
        clears the alignment. A change from 1 to 0 abandons the ensemble's groups, drops its estimates,
-       drops its monitor window and clears its alarm, cancels a pending bank flip and misses a refresh
-       in progress.
+       clears the alignment, drops its monitor window and clears its alarm, cancels a pending bank flip
+       and misses a refresh in progress. A receive sample captured before the ``CTRL`` word is handled
+       under the old enable, one captured after it under the new.
    * - 0x01
      - ``DELAY``
      - read, write, disabled only
@@ -289,8 +292,8 @@ is 1. An address not listed reads 0 and ignores writes.
      - ``TAP_DATA_LO``
      - write, disabled only
      - 15:0
-     - none
-     - ``h_q`` of the next tap word
+     - kept, random at power-up
+     - ``h_q`` of every later tap word until the next ``TAP_DATA_LO``
    * - 0x08
      - ``TAP_DATA_HI``
      - write, disabled only
@@ -316,14 +319,16 @@ is 1. An address not listed reads 0 and ignores writes.
      - read
      - 4:0
      - 0
-     - bit 0 enabled, bit 1 bank select, bit 2 flip pending, bit 3 reference aligned, bit 4 refresh armed,
-       capturing or computing for this ensemble
+     - bit 0 enabled, bit 1 bank select, bit 2 flip pending (from the refresh-done word until the flip
+       takes effect or the ensemble is disabled), bit 3 reference aligned, bit 4 refresh armed, capturing
+       or computing for this ensemble
    * - 0x11
      - ``UNDERRUNS``
      - read
      - 15:0
      - 0
-     - samples of the enabled and aligned ensemble that left uncancelled, saturating
+     - samples of the enabled and aligned ensemble that left uncancelled, saturating. It increments at
+       the edge at which the uncancelled sample leaves on ``out_*``.
    * - 0x12
      - ``OVERRUNS``
      - read
@@ -345,14 +350,16 @@ is 1. An address not listed reads 0 and ignores writes.
 
 ``TAP_READ`` is never refused. Its request waits in a single register until the bank is free, and a
 second ``TAP_READ`` that arrives while one waits replaces it, so the host waits for 0x91 before it sends
-the next. The FIR engine holds a bank for at most 60 advancing and 59 waiting cycles of one group, plus
+the next. A request waits only while its bank is busy, so on a free bank a ``TAP_READ`` in the next word
+is answered too. The FIR engine holds a bank for at most 60 advancing and 59 waiting cycles of one group, plus
 one cycle for each tap word written meanwhile. A tap word takes two control words, so even at one
 control word a cycle the read is made within 250 cycles of c.
 
 Global registers
 ----------------
 
-Tag 3. An address not listed reads 0 and ignores writes.
+Tag 3. An address not listed reads 0 and ignores writes. Data bits above a register's listed bits are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +387,8 @@ Tag 3. An address not listed reads 0 and ignores writes.
      - ``MEM_DATA_LO``
      - write
      - 15:0
-     - none
-     - bits 15:0 of the next pattern memory word
+     - kept, random at power-up
+     - bits 15:0 of every later pattern memory word until the next ``MEM_DATA_LO``
    * - 0x03
      - ``MEM_DATA_HI``
      - write
@@ -527,7 +534,8 @@ A word is kept if the words ranked ahead of it in the same cycle leave room for 
 stood at the start of the cycle. The word that leaves on ``out_*`` in that cycle makes no room. Every
 word that is not kept is dropped and increments ``STATUS_LOST``, so 0x90 can be kept while 0x91 is
 dropped. Words from one source keep their order, and words of different sources leave in the order of
-the cycles in which they arose.
+the cycles in which they arose. A word that enters the queue at edge q can leave on ``out_*`` at edge
+q + 1.
 
 Requests that meet
 ------------------
@@ -593,8 +601,10 @@ Requests that meet
      - both halves come from one cycle (c + 1 to c + 2). ``OUTPUTS_LO`` and ``OUTPUTS_HI`` work likewise.
    * - monitor window
      - ``MON_LENGTH`` write and an open window
-     - the window closes at the first sample at which its count reaches the new length. A length of 0
-       drops the window and clears the alarm.
+     - the window closes at the first sample at which its count reaches or passes the new length. A
+       length of 0 drops the window and clears the alarm. A ``MON_LENGTH``, ``MON_THRESHOLD`` or ``CTRL``
+       write acts on the output samples that leave from edge c + 1 on, which can include the sample
+       captured just before the word.
    * - refresh rotation
      - arming and a pending bank flip
      - the engine arms the next enabled ensemble in rotation that has no flip pending, and waits one

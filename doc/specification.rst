@@ -45,12 +45,14 @@ the reference is taken as 0. A frame mark of e on ``ref_*`` that arrives before 
 left on the output since the enable is ignored, so that a mark that was in flight at the enable cannot
 align the count to a stale index. After the alignment each reference sample of e increments the index.
 A later reference mark whose index differs from the latest output mark's realigns the count and sends a
-realignment status word. The outputs of e that need reference samples from both sides of a
-realignment are not defined at sample level.
+realignment status word. A realignment restarts the history as the first alignment does: the reference
+of e is taken as 0 below the realigning mark's index, and the outputs of e that need a reference sample
+below that index are not defined at sample level.
 
 The reference sample of index m is written to word ``170 e + (m mod 170)`` of the history. The
 reference of ensemble e is taken as 0 for every index below the index of its first aligned sample, so
-indices below zero, and indices that were never written since the alignment, read as 0.
+indices below zero, and indices that were never written since the latest alignment or realignment,
+read as 0.
 
 With this indexing the loop delay D_e is the whole repeater loop, counted from a receive sample to the
 output sample whose reference copy the FIR weights with its first tap. The same D_e places the FIR and the
@@ -215,8 +217,12 @@ eligibility, the last period being lost to link phase.
      - 9
 
 The smallest supported ``D_e - T_e`` is the smallest value for which the available time covers the
-need. The block supports D from 8 to 96; with the chosen lane count, ``D_e - T_e`` must be at least the
-value in the table.
+need. The budget holds while every enabled ensemble's reference arrives as stated. A group that stalls
+for a late or missing reference sample holds the engine for up to 59 cycles, and groups of the other
+ensembles can then come late and count as underruns.
+
+The block supports D from 8 to 96. With the chosen lane count, ``D_e - T_e`` must be at least the value
+in the table.
 
 Tap banks
 ~~~~~~~~~
@@ -244,7 +250,8 @@ Rotation
 
 While rotation is on, the refresh engine serves the enabled ensembles in turn (0, 1, 2, 0, ...). After
 reset the first candidate is ensemble 0. When idle, it arms the next enabled ensemble in that order
-that has no bank flip pending. The arm state, the frame-mark detector and the sample counter run on
+that has no bank flip pending. An idle engine arms at the edge after the first cycle in which ``ROTATION``
+is 1 and an enabled ensemble has no flip pending, except in the one idle cycle after each refresh. The arm state, the frame-mark detector and the sample counter run on
 the free clock; the rest of the engine runs on a gated clock that starts with the first folded sample
 and stops when the engine is idle again.
 
@@ -276,7 +283,7 @@ in rotation, when:
      - rotation is switched off while armed, capturing or computing
 
 When several reasons arise in one cycle, the lowest number is reported. A refresh whose last tap is
-written in that cycle is not missed. The limit counts from the arming edge, so a ``REFRESH_LIMIT`` of 0
+written in that cycle is not missed (a ``CTRL`` or ``ROTATION`` word captured at edge L + 5,391 or later). The limit counts from the arming edge, so a ``REFRESH_LIMIT`` of 0
 misses at once. Each captured sample takes up to four cycles of the folding adder, which works through a
 queue of four samples, so the samples of the armed ensemble must arrive at least five cycles apart. At
 2.048 Msps they arrive 58.6 cycles apart.
@@ -359,8 +366,9 @@ transform. The two single-port spectrum banks split the points by the parity of 
 every radix-2 butterfly lie two and one in each bank, and each bank reads and writes one word a cycle.
 A plain radix-2 design would need 9,216 cycles and miss the limit.
 
-The refresh latency counts from cycle L, in which the last captured sample leaves on ``out_*``, to the
-cycle in which the refresh-done word leaves. The engine runs a fixed schedule, so the latency is
+Cycle N begins at edge N, and what is written in it holds from edge N + 1. A control word captured at
+edge c is handled in cycle c. The refresh latency counts from cycle L, in which the last captured sample
+leaves on ``out_*``, to the cycle in which the refresh-done word leaves. The engine runs a fixed schedule, so the latency is
 exactly 5,394 cycles when no other user takes a tap bank during the update and the word finds the
 status queue empty and the output link free:
 
@@ -440,7 +448,8 @@ arose, which is not defined at sample level. The words are listed in the interfa
 Reset
 -----
 
-``rst_n`` is active low. Asserting it clears every register of the block at once, asynchronously: the
+``rst_n`` is active low. Asserting it clears every register of the block at once, asynchronously,
+except ``TAP_DATA_LO`` and ``MEM_DATA_LO``, which keep their values: the
 configuration to its reset values, the counters, queues, estimate buffer and pipelines to empty, the
 refresh engine to idle, ``out_valid`` and ``alarm`` to 0. The SRAM contents are not cleared and are
 random at power-up, so an ensemble's estimates are 0 only once it is enabled with loaded taps.
