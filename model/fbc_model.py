@@ -10,7 +10,7 @@ REFRESH_DEADLINE = 8000
 REFRESH_FOLD = 5        # last captured sample on out_* to the transform start
 REFRESH_PASS = 524      # 128 butterflies of four cycles and 12 cycles of pipeline
 REFRESH_PEAK_PASS = 532
-REFRESH_UPDATE = 138    # 60 taps through the ring of four
+REFRESH_UPDATE = 213    # 60 taps through the multiplier and the ring of four
 REFRESH_LATENCY = REFRESH_FOLD + 9 * REFRESH_PASS + REFRESH_PEAK_PASS + REFRESH_UPDATE + 3
 TAP_READ_WAIT = 250     # cycles allowed for a TAP_READ to find a free bank cycle
 READ_WAIT = 4
@@ -194,12 +194,28 @@ def peak_index(cir):
     return peak
 
 
-def tap_update(active, cir, peak, delay, step):
-    shadow = []
+def peak_bits(point):
+    """Smallest b >= 0 with -2^b <= part < 2^b for both parts of the peak."""
+    return max(part if part >= 0 else -part - 1 for part in point).bit_length()
+
+
+def referred_window(cir, peak, delay):
+    """Window points times conj(cir[p]), rounded half up by b bits and saturated."""
+    p_r, p_i = cir[peak]
+    bits = peak_bits(cir[peak])
+    window = []
     for k in range(TAPS):
         w_r, w_i = cir[(peak + delay + k) % POINTS]
-        shadow.append((sat(active[k][0] + rhu(w_r, step), 16),
-                       sat(active[k][1] + rhu(w_i, step), 16)))
+        window.append((sat(rhu(w_r * p_r + w_i * p_i, bits), 16),
+                       sat(rhu(w_i * p_r - w_r * p_i, bits), 16)))
+    return window
+
+
+def tap_update(active, cir, peak, delay, step):
+    shadow = []
+    for k, (v_r, v_i) in enumerate(referred_window(cir, peak, delay)):
+        shadow.append((sat(active[k][0] + rhu(v_r, step), 16),
+                       sat(active[k][1] + rhu(v_i, step), 16)))
     return shadow
 
 

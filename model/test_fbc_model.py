@@ -129,6 +129,30 @@ def test_refresh_moves_taps_toward_channel():
     assert after < 0.7 * before, "tap error %.1f before and %.1f after" % (before, after)
 
 
+def test_step_follows_echo_for_any_direct_phase():
+    bits, words = memory(9)
+    shape = symbol(bits, 300)
+    delay, lag = 20, 9
+    echo = 0.5 * complex(math.cos(math.radians(40)), math.sin(math.radians(40)))
+    active = [(0, 0)] * 60
+    old_along = []
+    for theta in (0, 90, 180, 270):
+        direct = complex(math.cos(math.radians(theta)), math.sin(math.radians(theta)))
+        capture = [direct * (shape[u % 512] + echo * shape[(u - delay - lag) % 512]) for u in range(2048)]
+        scale = 2000 / max(max(abs(v.real), abs(v.imag)) for v in capture)
+        peak, shadow, cir = refresh_chain(fold(to_points([v * scale for v in capture])), words, active, delay, 0)
+        assert peak == 0, "direct path at %d degrees: peak at %d" % (theta, peak)
+        step = complex(*shadow[lag])
+        sizes = [abs(complex(*tap)) for tap in shadow]
+        assert sizes.index(max(sizes)) == lag, "direct path at %d degrees: largest step at %d" % (theta, sizes.index(max(sizes)))
+        assert (step * echo.conjugate()).real > 0, "direct path at %d degrees: step %s against g" % (theta, step)
+
+        # The window referred to the peak's index alone turns with the direct path.
+        unreferred = complex(*cir[(peak + delay + lag) % 512])
+        old_along.append((unreferred * echo.conjugate()).real > 0)
+    assert not all(old_along), "the window without the peak's value also follows g"
+
+
 def test_peak_tie():
     cir = [(0, 0)] * 512
     cir[128] = (30, -40)
@@ -295,21 +319,21 @@ def test_refresh_latency():
         return record
 
     record = run([])
-    assert REFRESH_LATENCY == 5394, "latency %d" % REFRESH_LATENCY
-    assert record["exact"] and record["leave"] == last + 2 + 5394, "word at %s" % record["leave"]
+    assert REFRESH_LATENCY == 5469, "latency %d" % REFRESH_LATENCY
+    assert record["exact"] and record["leave"] == last + 2 + 5469, "word at %s" % record["leave"]
 
     # A disabled ensemble's sample that leaves in that cycle moves the word on by one.
-    blocking = last + 5394
+    blocking = last + 5469
     record = run([(blocking, 0, (1, 0, 5, 5))])
-    assert record["exact"] and record["leave"] == last + 2 + 5395, "word at %s" % record["leave"]
+    assert record["exact"] and record["leave"] == last + 2 + 5470, "word at %s" % record["leave"]
 
     # A configuration tap word in the update takes a tap bank, so only the earliest cycle is known.
     record = run([(last + 5330, 0, control_fields(1, 0x07, 1)), (last + 5331, 0, control_fields(1, 0x08, 1))])
-    assert not record["exact"] and record["leave"] == last + 2 + 5394, "word at %s" % record["leave"]
+    assert not record["exact"] and record["leave"] == last + 2 + 5469, "word at %s" % record["leave"]
 
 
 TESTS = [test_output_rounding, test_transforms_against_numpy, test_delta_through_refresh,
-         test_refresh_moves_taps_toward_channel, test_peak_tie, test_mark_in_flight, test_busy_counter,
+         test_refresh_moves_taps_toward_channel, test_step_follows_echo_for_any_direct_phase, test_peak_tie, test_mark_in_flight, test_busy_counter,
          test_refresh_latency]
 
 

@@ -1,6 +1,7 @@
 // Radix-2^2 butterfly of the refresh transforms with one shared complex twiddle multiplier.
 module fbc_fft_butterfly (
     input  logic        clk,
+    input  logic        scale,        // tap update: top = point_x * conj(twiddle_a)
     input  logic [1:0]  phase,        // frame phase of the coming edge
     input  logic        inverse,      // decimation in time
     input  logic        single,       // radix-2 pass
@@ -20,8 +21,12 @@ module fbc_fft_butterfly (
     logic [31:0] hold_p2;
     logic [31:0] hold_p3;
 
+    // In the tap update the phase stays 0 and the inverse path runs with a = 0 and c = point_x.
     always_ff @(posedge clk) begin
-        if (phase == 2'd3) begin
+        if (scale) begin
+            hold_p0 <= 32'd0;
+            hold_p1 <= point_x;
+        end else if (phase == 2'd3) begin
             hold_p0 <= point_x;
             hold_p1 <= point_y;
         end

@@ -344,6 +344,7 @@ module fbc_refresh (
     logic        update;
     logic        engine_start;
     logic        update_done;
+    logic        update_enter;
 
     assign frame = step[9:2];
     assign phase = step[1:0];
@@ -377,10 +378,12 @@ module fbc_refresh (
     logic [5:0]  write_count;      // tap writes granted
     logic        window_issue;
     logic [8:0]  window_point;
-    logic [2:0]  window_pipe;
-    logic [2:0]  window_bank;
+    logic [7:0]  window_pipe;
+    logic [1:0]  window_bank;
+    logic        updating;
     logic [5:0]  ring_used;
 
+    assign updating = (engine_state == ENGINE_UPDATE);
     assign window_point = window_base + 9'(spectrum_count);
     assign ring_used = spectrum_count - write_count;
     assign window_issue = update && (spectrum_count != 6'd60) && (ring_used < 6'd4);
@@ -574,7 +577,13 @@ module fbc_refresh (
             end
         end
 
-        // window reads
+        // peak and window reads
+        if (update_enter) begin
+            next_a_ren = ~^best_index;
+            next_b_ren = ^best_index;
+            next_a_addr = best_index[8:1];
+            next_b_addr = best_index[8:1];
+        end
         if (window_issue) begin
             next_a_ren = ~^window_point;
             next_b_ren = ^window_point;
@@ -643,10 +652,35 @@ module fbc_refresh (
     logic        rotate_b_pending;
     logic        capture_parity;
     logic [4:0]  carrier_pending [4];
+    logic [3:0]  peak_pipe;
+    logic [31:0] peak_capture;
+    logic [3:0]  peak_shift;
+
+    // Shift that brings both parts of the peak to the top of the 16-bit twiddle input.
+    // The ones' complement of a negative part keeps -2^b at b bits, so -32768 still fits.
+    function automatic logic [3:0] normal_shift(input logic [31:0] point);
+        logic [14:0] magnitude_bits;
+        magnitude_bits = (point[30:16] ^ {15{point[31]}}) | (point[14:0] ^ {15{point[15]}});
+        normal_shift = 4'd15;
+        for (int index = 0; index < 15; index++) begin
+            if (magnitude_bits[index]) begin
+                normal_shift = 4'(14 - index);
+            end
+        end
+    endfunction
 
     always_ff @(posedge gclk) begin
-        if (phase == 2'd2) begin
+        if (updating) begin
+            capture_parity <= window_bank[1];
+        end else if (phase == 2'd2) begin
             capture_parity <= read_parity;
+        end
+        if (peak_pipe[2]) begin
+            twiddle_a <= peak_capture;
+            rotate_a <= 1'b0;
+            peak_shift <= normal_shift(peak_capture);
+        end else if (peak_pipe[3]) begin
+            twiddle_a <= {twiddle_a[31:16] << peak_shift, twiddle_a[15:0] << peak_shift};
         end
         if (single) begin
             if (step == 10'd3) begin
@@ -675,6 +709,7 @@ module fbc_refresh (
     // BUTTERFLY
     fbc_fft_butterfly u_butterfly (
         .clk       (gclk),
+        .scale     (updating),
         .phase     (phase),
         .inverse   (inverse),
         .single    (single),
@@ -776,13 +811,24 @@ module fbc_refresh (
         end
     end
 
+    // PEAK VALUE
+    // The peak word is read in the last cycle of the transform, so that its scaled value is in
+    // twiddle_a when the first window point reaches the butterfly's multiplier.
+    assign peak_capture = (^best_index) ? capture_b : capture_a;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            peak_pipe <= 4'd0;
+        end else begin
+            peak_pipe <= {peak_pipe[2:0], update_enter};
+        end
+    end
+
     // WINDOW AND TAP UPDATE
     logic [31:0] ring [4];
     logic [31:0] tap_value;
     logic        tap_valid;
     logic [3:0]  step_shift;
-    logic [31:0] window_capture;
-    logic        update_enter;
 
     function automatic logic [15:0] round_step(input logic [15:0] value, input logic [3:0] shift);
         logic signed [17:0] biased;
@@ -802,7 +848,6 @@ module fbc_refresh (
         end
     endfunction
 
-    assign window_capture = window_bank[2] ? capture_b : capture_a;
     assign update_enter = transform && peak_pass && (step == step_last);
 
     always_ff @(posedge gclk or negedge rst_n) begin
@@ -812,7 +857,7 @@ module fbc_refresh (
             read_count <= 6'd0;
             sum_count <= 6'd0;
             write_count <= 6'd0;
-            window_pipe <= 3'd0;
+            window_pipe <= 8'd0;
             tap_valid <= 1'b0;
         end else begin
             if (update_enter) begin
@@ -825,7 +870,7 @@ module fbc_refresh (
                 if (window_issue) begin
                     spectrum_count <= spectrum_count + 6'd1;
                 end
-                if (window_pipe[2]) begin
+                if (window_pipe[7]) begin
                     window_count <= window_count + 6'd1;
                 end
                 if (rf_tap_rd_req && rf_tap_rd_grant) begin
@@ -838,7 +883,7 @@ module fbc_refresh (
                     write_count <= write_count + 6'd1;
                 end
             end
-            window_pipe <= {window_pipe[1:0], window_issue};
+            window_pipe <= {window_pipe[6:0], window_issue};
             tap_valid <= rf_tap_rd_valid && (engine_state == ENGINE_UPDATE);
         end
     end
@@ -848,10 +893,9 @@ module fbc_refresh (
             window_base <= best_index + 9'(cfg_delay[tag * 7 +: 7]);
             step_shift <= cfg_step[tag * 4 +: 4];
         end
-        window_bank <= {window_bank[1:0], ^window_point};
-        if (window_pipe[2]) begin
-            ring[window_count[1:0]] <= {round_step(window_capture[31:16], step_shift),
-                                        round_step(window_capture[15:0], step_shift)};
+        window_bank <= {window_bank[0], ^window_point};
+        if (window_pipe[7]) begin
+            ring[window_count[1:0]] <= {round_step(top[31:16], step_shift), round_step(top[15:0], step_shift)};
         end
         if (tap_valid) begin
             ring[sum_count[1:0]] <= {add_saturate(tap_value[31:16], ring[sum_count[1:0]][31:16]),

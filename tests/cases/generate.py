@@ -919,8 +919,102 @@ def run_refresh(case):
         case.control(0, TAP_READ, k, gap=40)
     case.at(case.cursor + 300)
     case.read(0, PEAK)
-    case.end(case.rx_time(2, lines - 1) + 20)
     case.refresh_target = (target, initial)
+    direct_phases(case, bits, lines)
+
+
+# Direct path angle, loop delay, echo lag, echo angle and symbol lead of each refresh.
+PHASE_REFRESHES = [(0, 12, 5, 30, 0), (90, 40, 17, -70, 300), (180, 25, 33, 145, 100), (270, 60, 0, 250, 450)]
+
+
+def direct_phases(case, bits, start_line):
+    """Four refreshes with zero active taps, each on a phase reference symbol times c and an echo
+    times c g at D + k0, c at 0, 90, 180 and 270 degrees, and all 60 shadow taps read back."""
+    rng = case.rng
+    symbol = reference_symbol(bits, 300)
+    # Rotation resumes with ensemble 2, since the one armed after the first refresh was 1.
+    order = [2, 0, 1, 2]
+    # The tap reads of one refresh fall into the skip of the next, except before the last,
+    # whose ensemble is enabled again after them.
+    first_mark = start_line + 90
+    marks_at = [first_mark]
+    for gap in (150, 150, 500):
+        marks_at.append(marks_at[-1] + SKIP + CAPTURE + gap)
+    lines = marks_at[-1] + SKIP + CAPTURE + 300
+    values = {ensemble: {} for ensemble in range(3)}
+    for number, (theta, delay, lag, phi, lead) in enumerate(PHASE_REFRESHES):
+        direct = complex(math.cos(math.radians(theta)), math.sin(math.radians(theta)))
+        echo = 0.5 * complex(math.cos(math.radians(phi)), math.sin(math.radians(phi)))
+        raw = [direct * (symbol[(u - lead) % 512] + echo * symbol[(u - lead - delay - lag) % 512])
+               for u in range(CAPTURE)]
+        scale = 2000 / max(max(abs(v.real), abs(v.imag)) for v in raw)
+        base = marks_at[number] + SKIP
+        for u, value in enumerate(raw):
+            values[order[number]][base + u] = (int(round(value.real * scale)), int(round(value.imag * scale)))
+    for ensemble in range(3):
+        own = [marks_at[number] for number in range(len(order)) if order[number] == ensemble]
+        noise = table(rng, lines, 20)
+        case.samples(ensemble, range(start_line, lines),
+                     lambda line, ensemble=ensemble: values[ensemble].get(line, noise(line)),
+                     lambda line, own=own: int(line in own))
+    if case.cursor > case.rx_time(0, start_line + 30):
+        raise SystemExit("refresh: the first part runs into the direct-path refreshes")
+
+    case.at(case.rx_time(0, start_line + 30))
+    case.control(GLOBAL, ROTATION, 0)
+    for ensemble in range(3):
+        case.control(ensemble, CTRL, 0)
+    for ensemble in range(3):
+        delay = PHASE_REFRESHES[order.index(ensemble)][1]
+        case.configure(ensemble, delay, 0, 0)
+        case.load_taps(ensemble, [(0, 0)] * TAPS)
+    for ensemble in range(3):
+        case.control(ensemble, CTRL, 1)
+    case.control(GLOBAL, ROTATION, 1)
+    if case.cursor > case.rx_time(0, first_mark - 10):
+        raise SystemExit("refresh: the setup runs into the first direct-path mark")
+
+    for number, ensemble in enumerate(order):
+        last = case.rx_time(ensemble, marks_at[number] + SKIP + CAPTURE - 1)
+        case.marker(last, 1)
+        case.at(last + 8100)
+        case.read(ensemble, PEAK)
+        for k in range(TAPS):
+            case.control(ensemble, TAP_READ, 0x100 | k, gap=40)
+        if number == 2:
+            # Every ensemble now has a flip pending, so ensemble 2 is enabled again for the last one.
+            delay = PHASE_REFRESHES[3][1]
+            case.control(2, CTRL, 0)
+            case.control(2, DELAY, delay)
+            case.control(2, CTRL, 1)
+        if number + 1 < len(order) and case.cursor > case.rx_time(order[number + 1], marks_at[number + 1] + 1000):
+            raise SystemExit("refresh: the tap reads run into the next direct-path capture")
+        if number == 2 and case.cursor > case.rx_time(2, marks_at[3] - 10):
+            raise SystemExit("refresh: the last direct-path refresh is armed after its mark")
+    case.at(case.cursor + 300)
+    case.read(GLOBAL, ENGINE)
+    case.end(case.rx_time(2, lines - 1) + 20)
+    case.phase_order = order
+
+
+def check_phases(case, model):
+    # The step at the echo's lag must point along g whatever the phase of the direct path.
+    records = model.refresh_results[1:]
+    if [record["ensemble"] for record in records] != case.phase_order:
+        raise SystemExit("refresh: direct-path refreshes of ensembles %s" % [r["ensemble"] for r in records])
+    angles = []
+    for record, (theta, delay, lag, phi, lead) in zip(records, PHASE_REFRESHES):
+        if record["word"] is None or record["peak"] != lead:
+            raise SystemExit("refresh: direct path at %d degrees gives no refresh or a peak off %d" % (theta, lead))
+        steps = [complex(s_r - a_r, s_i - a_i) for (s_r, s_i), (a_r, a_i) in zip(record["shadow"], record["active"])]
+        sizes = [abs(step) for step in steps]
+        echo = complex(math.cos(math.radians(phi)), math.sin(math.radians(phi)))
+        turn = math.degrees(math.atan2((steps[lag] * echo.conjugate()).imag, (steps[lag] * echo.conjugate()).real))
+        if sizes.index(max(sizes)) != lag or abs(turn) > 20:
+            raise SystemExit("refresh: direct path at %d degrees steps tap %d by %s, %.0f degrees off g"
+                             % (theta, lag, steps[lag], turn))
+        angles.append("%d:%+.0f" % (theta, turn))
+    case.notes.append("step against g %s" % " ".join(angles))
 
 
 def run_peak_tie(case):
@@ -1136,6 +1230,7 @@ def main():
         model = case.build()
         if name == "refresh":
             check_convergence(case, model)
+            check_phases(case, model)
         if name == "peak_tie":
             check_tie(model)
         if name == "workload":
