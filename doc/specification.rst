@@ -328,18 +328,33 @@ Peak, window and tap update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The direct-path peak p is the lowest index n of the largest ``cir_r[n]^2 + cir_i[n]^2``. Ties are resolved
-by index, not by the order in which the last pass produces its points. The window is
+by index, not by the order in which the last pass produces its points.
 
-``w[k] = cir[(p + D_e + k) mod 512]``, k = 0 to 59,
+The main transmitter's signal reaches the antenna with a gain c whose phase nothing in the system
+fixes, and the leakage left in the output is the output itself filtered by the tap error, so it
+carries c too. The impulse response therefore holds c at p and c times the tap error from p + D_e on.
+The window is referred to the peak's value ``q = cir[p]`` by a multiply with its conjugate, which
+removes the phase of c. Let b be the smallest integer b >= 0 for which both parts of q lie in
+[-2^b, 2^b - 1]. For k = 0 to 59, with ``w = cir[(p + D_e + k) mod 512]``,
 
-and the shadow taps of e become
+- ``v_r[k] = sat16(rhu(w_r q_r + w_i q_i, b))``
+- ``v_i[k] = sat16(rhu(w_i q_r - w_r q_i, b))``
 
-``shadow_e[k] = sat16(active_e[k] + rhu(w[k], S))`` for S >= 1, ``sat16(active_e[k] + w[k])`` for S = 0,
+with ``rhu(x, 0) = x``, and the shadow taps of e become
 
-in each of the real and imaginary parts, with S the ensemble's step. The refresh engine reads the
-active bank and writes the shadow bank in cycles in which the FIR engine and the configuration leave
-the banks free. When the 60th tap is written, the taps are ready and a refresh-done status word, which
-carries p, is sent. The new taps are ready within 8,000 cycles of the last captured sample.
+``shadow_e[k] = sat16(active_e[k] + rhu(v[k], S))`` for S >= 1, ``sat16(active_e[k] + v[k])`` for S = 0,
+
+in each of the real and imaginary parts, with S the ensemble's step. Since ``|q| / 2^b`` lies between
+1/2 and sqrt(2), v[k] is the window point turned back by the angle of q and scaled by that factor, so
+the step keeps the size of the window value. Note that b is taken from the two's-complement range and
+not from the magnitude, so that a part of -2^b gives b and not b + 1. The block forms the products on
+the butterfly's multiplier, with q shifted left by 15 - b as the twiddle, and the butterfly's rounding
+by 15 bits then equals ``rhu(x, b)``.
+
+The refresh engine reads the active bank and writes the shadow bank in cycles in which the FIR engine
+and the configuration leave the banks free. When the 60th tap is written, the taps are ready and a
+refresh-done status word, which carries p, is sent. The new taps are ready within 8,000 cycles of the
+last captured sample.
 
 Bank flip
 ~~~~~~~~~
@@ -361,7 +376,7 @@ A plain radix-2 design would need 9,216 cycles and miss the limit.
 
 The refresh latency counts from cycle L, in which the last captured sample leaves on ``out_*``, to the
 cycle in which the refresh-done word leaves. The engine runs a fixed schedule, so the latency is
-exactly 5,394 cycles when no other user takes a tap bank during the update and the word finds the
+exactly 5,469 cycles when no other user takes a tap bank during the update and the word finds the
 status queue empty and the output link free:
 
 .. list-table::
@@ -383,25 +398,26 @@ status queue empty and the output link free:
      - 2,628
      - L + 5,253
    * - window and tap update, 60 taps
-     - 138
-     - L + 5,391
+     - 213
+     - L + 5,466
    * - taps ready, refresh-done word written to the status queue
      - 1
-     - L + 5,392
+     - L + 5,467
    * - status queue to the output register
      - 2
-     - L + 5,394
+     - L + 5,469
    * - total
-     - 5,394
+     - 5,469
      -
 
 A pass handles 128 butterflies of four points, one every four cycles, and needs 12 more cycles until
 its last butterfly is written, which gives 524 cycles. The last inverse pass takes 8 cycles more, for
-the magnitude and the compare of its last points. The update passes the taps through a ring of four
-words. A tap takes 9 cycles from the read of its window point to the write of its new value, and its
-ring word takes the next window point in the cycle after that write. The 60 taps therefore take 14
-rounds of 9 cycles and a last round of 12. The taps are ready 5,392 cycles after cycle L, well inside
-the limit of 8,000.
+the magnitude and the compare of its last points. The peak word is read in the last cycle of that
+pass, and its scaled value is ready when the first window point reaches the multiplier. The update
+passes the taps through a ring of four words. A tap takes 14 cycles from the read of its window point
+to the write of its new value, 5 of them in the butterfly's multiplier, and its ring word takes the
+next window point in the cycle after that write. The 60 taps therefore take 14 rounds of 14 cycles and
+a last round of 17. The taps are ready 5,467 cycles after cycle L, inside the limit of 8,000.
 
 The latency does not depend on the ensemble, its loop delay or step, the peak or the captured values.
 It depends on these, and on nothing else:
@@ -412,9 +428,9 @@ It depends on these, and on nothing else:
   priority on both (section Tap banks). A configuration tap word, a waiting ``TAP_READ`` or an FIR
   group of any ensemble holds one of the two banks, and each cycle in which the update needs that bank
   can then lengthen it. Because the cycle in which a group starts is not defined at the ports, the
-  latency while any ensemble is enabled and aligned is defined only as at least 5,394 cycles, with the
+  latency while any ensemble is enabled and aligned is defined only as at least 5,469 cycles, with the
   taps ready within the limit.
-- The word leaves in the first cycle from L + 5,394 on in which no cancelled sample leaves and no
+- The word leaves in the first cycle from L + 5,469 on in which no cancelled sample leaves and no
   earlier status word waits in the queue.
 
 Monitor
