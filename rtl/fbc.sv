@@ -42,12 +42,14 @@ module fbc #(
 
   // RESET
   logic rst_sync_n;
+  logic access_enable;
 
   fbc_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_sync_n)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .rst_sync_n    (rst_sync_n),
+    .access_enable (access_enable)
   );
 
   // CONFIGURATION SIGNALS
@@ -307,13 +309,14 @@ module fbc #(
   );
 
   fbc_sram_2p512x32 u_history (
-    .clk   (clk),
-    .wen   (hist_wen),
-    .waddr (hist_waddr),
-    .wdata (hist_wdata),
-    .ren   (hist_ren),
-    .raddr (hist_raddr),
-    .rdata (hist_rdata)
+    .clk           (clk),
+    .access_enable (access_enable),
+    .wen           (hist_wen),
+    .waddr         (hist_waddr),
+    .wdata         (hist_wdata),
+    .ren           (hist_ren),
+    .raddr         (hist_raddr),
+    .rdata         (hist_rdata)
   );
 
   // CONFIGURATION
@@ -539,21 +542,23 @@ module fbc #(
   );
 
   fbc_sram_sp256x32 u_tap_a (
-    .clk   (clk),
-    .ren   (tap_a_ren),
-    .wen   (tap_a_wen),
-    .addr  (tap_a_addr),
-    .wdata (tap_a_wdata),
-    .rdata (tap_a_rdata)
+    .clk           (clk),
+    .access_enable (access_enable),
+    .ren           (tap_a_ren),
+    .wen           (tap_a_wen),
+    .addr          (tap_a_addr),
+    .wdata         (tap_a_wdata),
+    .rdata         (tap_a_rdata)
   );
 
   fbc_sram_sp256x32 u_tap_b (
-    .clk   (clk),
-    .ren   (tap_b_ren),
-    .wen   (tap_b_wen),
-    .addr  (tap_b_addr),
-    .wdata (tap_b_wdata),
-    .rdata (tap_b_rdata)
+    .clk           (clk),
+    .access_enable (access_enable),
+    .ren           (tap_b_ren),
+    .wen           (tap_b_wen),
+    .addr          (tap_b_addr),
+    .wdata         (tap_b_wdata),
+    .rdata         (tap_b_rdata)
   );
 
   // LANES
@@ -656,30 +661,33 @@ module fbc #(
   );
 
   fbc_sram_sp256x32 u_spectrum_a (
-    .clk   (gclk),
-    .ren   (spa_ren),
-    .wen   (spa_wen),
-    .addr  (spa_addr),
-    .wdata (spa_wdata),
-    .rdata (spa_rdata)
+    .clk           (gclk),
+    .access_enable (access_enable),
+    .ren           (spa_ren),
+    .wen           (spa_wen),
+    .addr          (spa_addr),
+    .wdata         (spa_wdata),
+    .rdata         (spa_rdata)
   );
 
   fbc_sram_sp256x32 u_spectrum_b (
-    .clk   (gclk),
-    .ren   (spb_ren),
-    .wen   (spb_wen),
-    .addr  (spb_addr),
-    .wdata (spb_wdata),
-    .rdata (spb_rdata)
+    .clk           (gclk),
+    .access_enable (access_enable),
+    .ren           (spb_ren),
+    .wen           (spb_wen),
+    .addr          (spb_addr),
+    .wdata         (spb_wdata),
+    .rdata         (spb_rdata)
   );
 
   fbc_sram_sp256x32 u_pattern (
-    .clk   (clk),
-    .ren   (pat_ren),
-    .wen   (pat_wen),
-    .addr  (pat_addr),
-    .wdata (pat_wdata),
-    .rdata (pat_rdata)
+    .clk           (clk),
+    .access_enable (access_enable),
+    .ren           (pat_ren),
+    .wen           (pat_wen),
+    .addr          (pat_addr),
+    .wdata         (pat_wdata),
+    .rdata         (pat_rdata)
   );
 
 endmodule

@@ -1,6 +1,7 @@
 // Two-port 512x32 SRAM wrapper, port A writes and port B reads.
 module fbc_sram_2p512x32 (
   input  logic        clk,
+  input  logic        access_enable,
   input  logic        wen,
   input  logic [8:0]  waddr,
   input  logic [31:0] wdata,
@@ -13,7 +14,7 @@ module fbc_sram_2p512x32 (
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (wen),
+    .A_MEN       (wen & access_enable),
     .A_WEN       (wen),
     .A_REN       (1'b0),
     .A_ADDR      (waddr),
@@ -30,7 +31,7 @@ module fbc_sram_2p512x32 (
     .A_BIST_DIN  (32'h0000_0000),
     .A_BIST_BM   (32'h0000_0000),
     .B_CLK       (clk),
-    .B_MEN       (ren),
+    .B_MEN       (ren & access_enable),
     .B_WEN       (1'b0),
     .B_REN       (ren),
     .B_ADDR      (raddr),

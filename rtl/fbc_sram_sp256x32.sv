@@ -1,6 +1,7 @@
 // Single-port 256x32 SRAM wrapper around the IHP macro.
 module fbc_sram_sp256x32 (
   input  logic        clk,
+  input  logic        access_enable,
   input  logic        ren,
   input  logic        wen,
   input  logic [7:0]  addr,
@@ -11,7 +12,7 @@ module fbc_sram_sp256x32 (
   // The macro holds A_DOUT when it does not read, so a write with ren low keeps rdata.
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (ren | wen),
+    .A_MEN       ((ren | wen) & access_enable),
     .A_WEN       (wen),
     .A_REN       (ren),
     .A_ADDR      (addr),
