@@ -7,7 +7,7 @@ FINAL = build/flow/results/ihp-sg13g2/fbc/eco
 PYTHON ?= python3
 
 .PHONY: all test ci model cases bench mutants coverage synth floorplan place cts route finish eco \
-        early check-floorplan check-placed check-routed reset-x scan-shift clock-tree eco-test fill-timing \
+        early check-floorplan check-placed check-routed reset-x sram-reset scan-shift clock-tree eco-test fill-timing \
         strict-antenna density signoff views check-views clean
 
 all: eco views
@@ -57,11 +57,14 @@ check-routed: eco
 # CONTINUOUS INTEGRATION
 # The function checks and the flow to placement run side by side (make -j4 ci): the flow takes
 # NUM_CORES threads and each sign-off check one job of its own.
-test ci: model bench coverage mutants early check-floorplan check-placed
+test ci: model bench coverage mutants sram-reset early check-floorplan check-placed
 
 # OWN CHECKS
 reset-x:
 	tests/reset_x/run.sh
+
+sram-reset:
+	tests/sram_reset/run.sh
 
 scan-shift: eco
 	DB=$(FINAL)/6_final.odb STITCH_LOG=build/flow/logs/ihp-sg13g2/fbc/base/3_1_place_gp_skip_io.log \
@@ -95,6 +98,7 @@ strict-antenna: eco
 signoff: eco
 	status=0; \
 	tests/reset_x/run.sh || status=1; \
+	tests/sram_reset/run.sh || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) check-routed || status=1; \
