@@ -14,6 +14,8 @@ REFRESH_UPDATE = 138    # 60 taps through the ring of four
 REFRESH_LATENCY = REFRESH_FOLD + 9 * REFRESH_PASS + REFRESH_PEAK_PASS + REFRESH_UPDATE + 3
 TAP_READ_WAIT = 250     # cycles allowed for a TAP_READ to find a free bank cycle
 READ_WAIT = 4
+RESET_ASSERT = 2        # edges from the first edge with rst_n low to the one after which the registers clear
+RESET_RELEASE = 3       # edges from the first edge with rst_n high to the first word taken
 GROUP_ABANDON = 59
 ACTIVITY_MARGIN = 4     # cycles around a group's eligibility and finish bounds
 
@@ -316,7 +318,8 @@ class FbcModel:
         self.activity = []
         self.counter_zero = [(0, "reset")]
         self.counter_reads = []
-        self.reset_block(0)
+        # The testbench raises rst_n at edge -2 after power-up.
+        self.reset_block(RESET_RELEASE - 2)
 
     # RESET
 
@@ -342,23 +345,25 @@ class FbcModel:
         self.refresh_record = None
 
     def apply_reset(self, time, length):
+        # The block runs on until the clear, so only the samples that would leave after it are lost.
+        clear = time + RESET_ASSERT
         if length < 2:
             raise ModelError("reset at %d shorter than two cycles" % time)
         for ensemble in self.ensembles:
             if ensemble.alarm:
                 raise ModelError("reset at %d while alarm %d is high" % (time, ensemble.number))
             if ensemble.enable:
-                self.finish_groups(ensemble, time)
+                self.finish_groups(ensemble, clear)
                 self.flush(ensemble)
         for sample in self.samples:
-            if sample.time >= time - 2 and sample.time < time:
+            if time <= sample.time < clear:
                 sample.omitted = True
         if self.suspended_from is None or self.suspended_from > time - 2:
             raise ModelError("reset at %d without a code 2 marker at or before cycle %d" % (time, time - 2))
         banks = self.tap_banks
         pattern = self.pattern
-        self.counter_zero.append((time, "reset"))
-        self.reset_block(time + length + 2)
+        self.counter_zero.append((clear, "reset"))
+        self.reset_block(time + length + RESET_RELEASE)
         self.tap_banks = banks
         self.pattern = pattern
 
@@ -1057,7 +1062,7 @@ class FbcModel:
                 continue
             if port == 2:
                 self.apply_reset(cycle, fields)
-                reset_end = cycle + fields + 2
+                reset_end = cycle + fields + RESET_RELEASE
                 continue
             if cycle < self.accept_from or (reset_end is not None and cycle < reset_end):
                 continue

@@ -259,7 +259,8 @@ def reference_symbol(bits, rms):
 # RUNS
 
 def start(case, pattern=None):
-    case.at(0)
+    # The power-up reset of the testbench lets the block take words from cycle 1.
+    case.at(1)
     if pattern is not None:
         case.load_pattern(pattern)
 
@@ -735,12 +736,14 @@ def run_reset(case):
     case.control(0, MON_LENGTH, 0)
 
     def reset_near(line, length, ensemble):
-        # rst_n falls one cycle after a sample, which is then in flight. Words are presented
-        # in the reset and in the two edges after it, where the block must ignore them.
-        cycle = case.rx_time(ensemble, line) + 1
+        # rst_n falls three cycles after a sample, so that its cancelled sample has left. The block
+        # still takes the sample presented at the first edge with rst_n low and loses it at the
+        # clear. Samples are presented in the reset and in the two edges after it, and a control
+        # word in the third, where the block must ignore them.
+        cycle = case.rx_time(ensemble, line) + 3
         release = cycle + length
-        if any(step in case.rx for step in range(cycle, release + 3)):
-            raise SystemExit("reset: no room after the release")
+        if any(step in case.rx for step in range(cycle - 2, release + 4)):
+            raise SystemExit("reset: no room around the reset")
         for step in (cycle, release, release + 1):
             word = (2, 0) + random_complex(rng, 2047)
             case.rx[step] = word
@@ -753,9 +756,10 @@ def run_reset(case):
     case.read(1, DELAY)
     case.marker(cycle - 2, 2)
     case.reset(cycle, 2)
-    case.marker(release + 2, 3)
-    case.rx[release + 2] = control_fields(GLOBAL, READ, (1 << 8) | DELAY)
-    case.cursor = release + 3
+    case.rx[release + 2] = control_fields(1, DELAY, 50)
+    case.marker(release + 3, 3)
+    case.rx[release + 3] = control_fields(GLOBAL, READ, (1 << 8) | DELAY)
+    case.cursor = release + 4
     case.read(0, STATE)
     case.read(GLOBAL, REJECTED)
     for ensemble, setting in settings.items():
@@ -763,16 +767,15 @@ def run_reset(case):
         case.control(ensemble, SWAP, 0)
         case.control(ensemble, CTRL, 1)
 
-    # second reset, with a read response and a sample in flight
+    # second reset, with a read taken at the second edge with rst_n low and lost at the clear
     cycle, release = reset_near(900, 3, 0)
-    if cycle - 3 in case.rx:
-        raise SystemExit("reset: no room for the read in flight")
-    case.rx[cycle - 3] = control_fields(GLOBAL, READ, (GLOBAL << 8) | REJECTED)
+    case.rx[cycle + 1] = control_fields(GLOBAL, READ, (GLOBAL << 8) | REJECTED)
     case.marker(cycle - 2, 2)
     case.reset(cycle, 3)
-    case.marker(release + 2, 3)
-    case.rx[release + 2] = control_fields(0, DELAY, 40)
-    case.cursor = release + 3
+    case.rx[release + 2] = control_fields(0, DELAY, 60)
+    case.marker(release + 3, 3)
+    case.rx[release + 3] = control_fields(0, DELAY, 40)
+    case.cursor = release + 4
     case.read(0, DELAY)
     for ensemble, setting in settings.items():
         if ensemble:
