@@ -76,9 +76,9 @@ set_output_delay {*}$outside -max $share $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs
 
 # RESET
-# rst_n is asynchronous to clk, so it gets a bound instead of a capture edge, and no input delay
-# that the bound would have to absorb. The bound covers the synchroniser inputs and, in
-# test_mode, the direct path to every register reset.
+# rst_n is asynchronous to clk and reaches only the first synchroniser stage and, through the
+# test_mode bypass, every register's reset. It gets a bound instead of a capture edge, and no input
+# delay that the bound would have to absorb.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]

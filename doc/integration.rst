@@ -152,7 +152,7 @@ input until the mean arrival. The slack is what the block has left inside it wit
      - 0.603 / 0.243 / 0.363
 
 The test and scan ports take 30% of the period on the top's side. ``rst_n`` has no budget and is bounded
-at 8.0 ns to every register it reaches.
+at 8.0 ns to the reset synchroniser, and in test mode to every register's reset.
 
 Range of the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,17 +418,26 @@ chain stays on one clock, so no chain crosses the refresh engine's clock gate.
 
 The 6,760 flip-flops shift at 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` holds the
 refresh engine's clock gate open. ``test_mode`` bypasses the reset synchroniser, so in test ``rst_n``
-reaches every register's reset directly and the tester holds it high while it shifts. In functional
-operation the top ties ``scan_en`` and ``test_mode`` to 0.
+reaches every register's reset directly and the tester holds it high while it shifts. ``test_mode``
+also holds every SRAM's access enable at 1. In functional operation the top ties ``scan_en`` and
+``test_mode`` to 0.
 
 Reset
 -----
 
 ``rst_n`` may be asserted at any time, asynchronously, and must stay low for at least two rising edges
-of ``clk``. The block releases it through its own two-stage synchroniser. If ``rst_n`` is high at edge r,
-the block takes its first words on ``rx_*`` and ``ref_*`` at edge r + 2, and words before that are
-ignored. ``out_valid`` and ``alarm`` are 0 during reset. The SRAM contents survive a reset and are random
-at power-up.
+of ``clk``. The block samples it with its own three-stage synchroniser, which needs the clock to run
+during the reset, also at power-up. If f is the first edge with ``rst_n`` low and r the first with it
+high again, the block works as usual at f and f + 1, clears its registers just after f + 2 and takes
+its first words on ``rx_*`` and ``ref_*`` at r + 3. Words at f to r + 2 are ignored, and words that
+have not left on ``out_*`` by f + 1 are lost. ``out_valid`` and ``alarm`` are 0 from f + 3 to r + 2. A
+word launched at f + 2 can show on ``out_*`` and ``alarm`` until the clear reaches the output
+registers. It is gone before edge f + 3, because the reset tree meets the recovery check at every
+edge, so the top must sample these ports only at rising edges of ``clk``.
+
+The SRAM contents survive a reset and are random at power-up. The macros take no access from f + 2 to
+r + 2, a write at f + 1 or earlier is made whole, and none of their pins moves inside its setup and
+hold window while the registers clear.
 
 Software
 --------

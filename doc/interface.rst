@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      - east, south end
-     - reset, active low, asserted asynchronously
+     - reset, active low, asynchronous to ``clk``
    * - ``rx_valid``, ``rx_tag``, ``rx_type``, ``rx_i``, ``rx_q``
      - in
      - 1, 2, 2, 12, 12
@@ -90,7 +90,7 @@ The external delays count from the mean clock arrival at the block's flip-flops:
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 30% of the period
    * - ``rst_n``
-     - none, bounded at 8.0 ns to every register it reaches
+     - none, bounded at 8.0 ns to the reset synchroniser and, in test mode, to every register's reset
 
 The minimum external delay is 0 on every port but ``rst_n``. Every input is driven, and every output
 loaded, as by one ``sg13g2_buf_4`` and 20 fF.
@@ -603,7 +603,11 @@ Requests that meet
 Reset and test
 --------------
 
-The reset and its minimum length are in the Barnaul-FBC specification, section Reset. While the block
-is in reset, ``out_valid`` and ``alarm`` are 0 and no link takes a word. In shift mode (``test_mode`` = 1,
-``scan_en`` = 1) the eight chains run from ``scan_in[n]`` to ``scan_out[n]``. In functional mode both test
-inputs are 0.
+The reset and its minimum length are in the Barnaul-FBC specification, section Reset. The block goes on
+working at the first two rising edges with ``rst_n`` low (f and f + 1), and its registers clear just
+after the third (f + 2). It takes its first words at the third edge after the first edge with
+``rst_n`` high (r + 3). From f + 3 to r + 2, ``out_valid`` and ``alarm`` are 0 and no link takes a word.
+The SRAMs take no access from f + 2 to r + 2, so their contents survive the reset.
+
+In shift mode (``test_mode`` = 1, ``scan_en`` = 1) the eight chains run from ``scan_in[n]`` to
+``scan_out[n]``. In functional mode both test inputs are 0.

@@ -440,16 +440,48 @@ arose, which is not defined at sample level. The words are listed in the interfa
 Reset
 -----
 
-``rst_n`` is active low. Asserting it clears every register of the block at once, asynchronously: the
+``rst_n`` is active low and asynchronous to ``clk``. A three-stage synchroniser samples it at every
+rising edge, and its third stage is the internal reset, which clears every register of the block: the
 configuration to its reset values, the counters, queues, estimate buffer and pipelines to empty, the
-refresh engine to idle, ``out_valid`` and ``alarm`` to 0. The SRAM contents are not cleared and are
-random at power-up, so an ensemble's estimates are 0 only once it is enabled with loaded taps.
+refresh engine to idle, ``out_valid`` and ``alarm`` to 0. The stages have no reset of their own, so the
+internal reset asserts and releases just after a rising edge and never at the moment ``rst_n`` falls.
 
-The release passes through a two-stage synchroniser. If ``rst_n`` is high at rising edge r, the block
-accepts its first word on ``rx_*`` and ``ref_*`` at edge r + 2. Words at earlier edges are ignored, so no
-port accepts a transfer while the logic behind it is in reset. The minimum reset length is two rising
-edges of ``clk`` with ``rst_n`` low. With ``test_mode`` high the synchroniser is bypassed and the internal
-reset follows ``rst_n``, so that scan shift controls it from the pin.
+Let f be the first rising edge at which ``rst_n`` is low and r the first at which it is high again. A
+``rst_n`` edge inside the setup window of a clock edge can be taken at that edge or the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - the block
+   * - f and f + 1
+     - works as usual. It takes words on ``rx_*`` and ``ref_*``, launches words on ``out_*`` and
+       accesses the SRAMs.
+   * - f + 2
+     - makes no SRAM access. The registers clear just after this edge, so the words taken at f to
+       f + 2 are lost, as is every word that has not left on ``out_*`` by f + 1.
+   * - f + 3 to r + 2
+     - is in reset. ``out_valid`` and ``alarm`` are 0, no port accepts a transfer and no SRAM is
+       accessed.
+   * - r + 3
+     - takes its first words on ``rx_*`` and ``ref_*``.
+
+The minimum reset length is two rising edges with ``rst_n`` low, which holds the registers in reset
+for two cycles.
+
+The SRAM contents are not cleared and are random at power-up, so an ensemble's estimates are 0 only
+once it is enabled with loaded taps. Every SRAM wrapper gates its macro enable (``A_MEN``, and
+``B_MEN`` of the two-port macro) with an access enable, the AND of the second and third synchroniser
+stages. It falls just after edge f + 1, one edge before the clear, and rises with the release just
+after r + 2, on ordinary timed paths. The registers that drive the SRAM address, data and enable pins
+therefore clear while no macro takes an access, and no macro pin moves inside the setup and hold
+window of an edge at which its macro is accessed. A write whose edge is f + 1 or earlier is made
+whole and its word holds the new value. A write that was still due at f + 2 or later is not made and
+its word keeps the old value. Every word of every macro survives a reset.
+
+With ``test_mode`` high the synchroniser is bypassed and the internal reset follows ``rst_n``, so that
+scan shift controls it from the pin. The access enable is then held at 1, so the macros take every
+access that their wrappers ask for in shift and capture. The SRAM contents are not kept in test mode.
 
 There is one clock and one reset, so a reset always resets the whole block.
 

@@ -35,13 +35,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flip-flops by scan flip-flops before the grid and stitches eight chains by location after global placement"
 
-# The reset pin reaches the registers only through the two-stage synchroniser in
-# functional mode.
+# The reset pin reaches only the synchroniser's first stage in functional mode. Its second
+# stage feeds the SRAM access enable as well as the third stage, which is the internal reset.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchroniser"
+reason = "assertion and release through the reset synchroniser, whose stages have no reset"
 
 # In shift the test mode bypasses the synchroniser so that the pin drives the reset
 # directly; the scan shift simulation exercises that mode.
