@@ -191,6 +191,28 @@ def test_mark_in_flight():
         assert sample.kind == 0
 
 
+def test_reset_edges():
+    # rst_n is high from edge -2 after power-up, and low at edges 100 and 101 here, so words are
+    # taken from edge 1 and again from edge 105.
+    stimulus = [
+        (0, 0, control_fields(0, 0x01, 20)),
+        (1, 0, control_fields(0, 0x02, 5)),
+        (10, 0, control_fields(3, 0x04, 0x001)),
+        (30, 0, control_fields(3, 0x04, 0x002)),
+        (98, 3, 2),
+        (100, 2, 2),
+        (104, 0, control_fields(0, 0x01, 50)),
+        (105, 0, control_fields(0, 0x02, 7)),
+        (106, 3, 3),
+        (130, 0, control_fields(3, 0x04, 0x001)),
+        (150, 0, control_fields(3, 0x04, 0x002)),
+        (200, 3, 0),
+    ]
+    samples, status, alarms = FbcModel().run(stimulus)
+    values = [(record.address, record.value) for record in status if record.address in (0x01, 0x02)]
+    assert values == [(0x01, 8), (0x02, 5), (0x01, 8), (0x02, 7)], "reads give %s" % values
+
+
 def test_busy_counter():
     period = 58.59375
     delay, latency, phase = 20, 1, 15
@@ -309,7 +331,7 @@ def test_refresh_latency():
 
 
 TESTS = [test_output_rounding, test_transforms_against_numpy, test_delta_through_refresh,
-         test_refresh_moves_taps_toward_channel, test_peak_tie, test_mark_in_flight, test_busy_counter,
+         test_refresh_moves_taps_toward_channel, test_peak_tie, test_mark_in_flight, test_reset_edges, test_busy_counter,
          test_refresh_latency]
 
 
