@@ -12,7 +12,9 @@ REFRESH_PASS = 524      # 128 butterflies of four cycles and 12 cycles of pipeli
 REFRESH_PEAK_PASS = 532
 REFRESH_UPDATE = 138    # 60 taps through the ring of four
 REFRESH_LATENCY = REFRESH_FOLD + 9 * REFRESH_PASS + REFRESH_PEAK_PASS + REFRESH_UPDATE + 3
-TAP_READ_WAIT = 250     # cycles allowed for a TAP_READ to find a free bank cycle
+TAP_READ_WAIT = 125     # cycles allowed for a TAP_READ to find a free bank cycle
+TAP_WRITE_WAIT = 62     # a tap word taken this many cycles after the last one is always taken
+SKIP_MARGIN = 1         # cycles around an alignment in which a group's skip is not defined
 READ_WAIT = 4
 GROUP_ABANDON = 59
 ACTIVITY_MARGIN = 4     # cycles around a group's eligibility and finish bounds
@@ -20,6 +22,10 @@ ACTIVITY_MARGIN = 4     # cycles around a group's eligibility and finish bounds
 
 class ModelError(Exception):
     pass
+
+
+# A tap word that may or may not have been written.
+LOOSE_TAP = "loose"
 
 
 # ARITHMETIC
@@ -328,6 +334,7 @@ class FbcModel:
         self.refresh_limit = 5625
         self.rejected = 0
         self.status_lost = 0
+        self.tap_words = []
         self.accept_from = time
         self.engine = "idle"
         self.engine_ensemble = None
@@ -376,12 +383,29 @@ class FbcModel:
         entry = ensemble.history.get(index)
         return None if entry is None else entry[2]
 
+    def skipped(self, ensemble, group):
+        """True when the scheduler skips the group after the first alignment, None when the
+        cycle timing decides it."""
+        if group == 0:
+            return True
+        t_slot = ensemble.rx_times[(group - 1) * self.lanes]
+        if t_slot < ensemble.align_time - SKIP_MARGIN:
+            return True
+        if t_slot <= ensemble.align_time + SKIP_MARGIN:
+            return None
+        return False
+
     def group_fate(self, ensemble, group, last_time, final):
         lanes = self.lanes
         first = group * lanes
         t_first = ensemble.rx_times[first]
         if not ensemble.aligned or ensemble.align_time >= t_first:
             return "dead"
+        skip = self.skipped(ensemble, group)
+        if skip:
+            return "dead"
+        if skip is None:
+            return "undefined"
         if group == 0:
             t_slot = ensemble.enable_time + 1
         else:
@@ -433,6 +457,9 @@ class FbcModel:
             word = self.tap_banks[bank].get((ensemble.number << 6) | k)
             if word is None:
                 raise ModelError("ensemble %d uses tap %d of bank %d before it was written"
+                                 % (ensemble.number, k, bank))
+            if word == LOOSE_TAP:
+                raise ModelError("ensemble %d uses tap %d of bank %d, which a tap word may not have written"
                                  % (ensemble.number, k, bank))
             taps.append(word)
         return fir_sum(taps, window)
@@ -506,17 +533,14 @@ class FbcModel:
     # ENGINE ACTIVITY
 
     def eligible_time(self, ensemble, group):
-        if not ensemble.aligned:
+        if not ensemble.aligned or group == 0:
             return None
         lanes = self.lanes
         first = group * lanes
-        if group == 0:
-            t_slot = ensemble.enable_time + 1
-        else:
-            t_slot = ensemble.rx_times.get((group - 1) * lanes)
-            if t_slot is None:
-                return None
-            t_slot += 1
+        t_slot = ensemble.rx_times.get((group - 1) * lanes)
+        if t_slot is None or t_slot < ensemble.align_time - SKIP_MARGIN:
+            return None
+        t_slot += 1
         t_second = self.present_time(ensemble, first + lanes - 2 - ensemble.delay)
         if t_second is None:
             return None
@@ -665,13 +689,13 @@ class FbcModel:
             self.write_enable(time, ensemble, data & 1)
         elif address in (0x01, 0x02, 0x03, 0x06, 0x07, 0x08, 0x09):
             if ensemble.enable:
-                self.rejected = min(self.rejected + 1, 0xFFFF)
+                self.reject()
                 return
             if address == 0x01:
                 if 8 <= data <= 96:
                     ensemble.delay = data
                 else:
-                    self.rejected = min(self.rejected + 1, 0xFFFF)
+                    self.reject()
             elif address == 0x02:
                 ensemble.exponent = data & 0xF
             elif address == 0x03:
@@ -681,10 +705,7 @@ class FbcModel:
             elif address == 0x07:
                 ensemble.tap_low = data
             elif address == 0x08:
-                word = (signed(data, 16), signed(ensemble.tap_low, 16))
-                self.tap_banks[ensemble.bank ^ 1][(tag << 6) | ensemble.tap_addr] = word
-                self.tap_writes.append(time + 3)
-                ensemble.tap_addr = (ensemble.tap_addr + 1) & 0x3F
+                self.tap_word(time, ensemble, (signed(data, 16), signed(ensemble.tap_low, 16)))
             else:
                 ensemble.bank ^= 1
         elif address == 0x04:
@@ -701,6 +722,57 @@ class FbcModel:
             ensemble.mon_threshold = data
         elif address == 0x0A:
             self.tap_read(time, ensemble, data)
+
+    def reject(self):
+        if self.rejected is not None:
+            self.rejected = min(self.rejected + 1, 0xFFFF)
+
+    def bank_read(self, bank):
+        """Whether an FIR group may read the bank in the next cycles."""
+        for other in self.ensembles:
+            if other.enable and other.aligned and (other.bank == bank or other.flip_pending):
+                return True
+        return False
+
+    def tap_word(self, time, ensemble, word):
+        # A TAP_DATA_HI is refused while the word of the last one taken still waits for its
+        # bank. That word is written two cycles after it was taken when no group reads its bank,
+        # and within TAP_WRITE_WAIT cycles in any case. In between, the outcome follows the
+        # engine's cycle timing and is loose.
+        taken = True
+        for stamp, sure, blocked in reversed(self.tap_words):
+            if time - stamp >= TAP_WRITE_WAIT:
+                break
+            if stamp == time - 1:
+                taken = False if sure else None
+                break
+            if blocked:
+                taken = None
+                break
+            if sure:
+                break
+        bank = ensemble.bank ^ 1
+        if taken is False:
+            self.reject()
+            return
+        blocked = self.bank_read(bank)
+        self.tap_words.append((time, taken is True, blocked))
+        if blocked:
+            self.tap_writes.append((time + 3, time + 3 + TAP_WRITE_WAIT))
+        else:
+            self.tap_writes.append((time + 3, time + 3))
+        if taken is True and ensemble.tap_addr is not None:
+            self.tap_banks[bank][(ensemble.number << 6) | ensemble.tap_addr] = word
+            ensemble.tap_addr = (ensemble.tap_addr + 1) & 0x3F
+            return
+        if taken is None:
+            self.rejected = None
+        if ensemble.tap_addr is None:
+            for k in range(64):
+                self.tap_banks[bank][(ensemble.number << 6) | k] = LOOSE_TAP
+        else:
+            self.tap_banks[bank][(ensemble.number << 6) | ensemble.tap_addr] = LOOSE_TAP
+            ensemble.tap_addr = None
 
     def write_enable(self, time, ensemble, value):
         if value and not ensemble.enable:
@@ -737,6 +809,10 @@ class FbcModel:
         word = self.tap_banks[bank].get((ensemble.number << 6) | (data & 0x3F))
         if word is None:
             raise ModelError("TAP_READ of an unwritten tap at %d" % time)
+        if word == LOOSE_TAP:
+            self.send(low, high, "tap", ensemble.number, 0x90, None)
+            self.send(low, high, "tap", ensemble.number, 0x91, None)
+            return
         self.send(low, high, "tap", ensemble.number, 0x90, word[0] & 0xFFFF)
         self.send(low, high, "tap", ensemble.number, 0x91, word[1] & 0xFFFF)
 
@@ -759,7 +835,7 @@ class FbcModel:
         elif address == 0x03:
             self.check_settled(time, "pattern write")
             if self.rotation or self.engine != "idle":
-                self.rejected = min(self.rejected + 1, 0xFFFF)
+                self.reject()
             else:
                 self.pattern[self.mem_addr] = (data << 16) | self.mem_low
                 self.mem_addr = (self.mem_addr + 1) & 0xFF
@@ -981,8 +1057,8 @@ class FbcModel:
             active = []
             for k in range(TAPS):
                 word = self.tap_banks[ensemble.bank].get((ensemble.number << 6) | k)
-                if word is None:
-                    raise ModelError("refresh reads unwritten active tap %d" % k)
+                if word is None or word == LOOSE_TAP:
+                    raise ModelError("refresh reads unwritten or loose active tap %d" % k)
                 active.append(word)
             points = fold(self.capture)
             peak, shadow, cir = refresh_chain(points, self.pattern, active, ensemble.delay, ensemble.step)
@@ -1123,8 +1199,8 @@ class FbcModel:
         for activity in self.activity:
             if activity["low"] <= update_high and activity["high"] >= update_low:
                 exact = False
-        for write in self.tap_writes:
-            if update_low <= write <= update_high:
+        for low, high in self.tap_writes:
+            if low <= update_high and high >= update_low:
                 exact = False
         for sample in self.samples:
             if sample.omitted and earliest <= sample.time + 2 <= leave:

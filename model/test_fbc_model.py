@@ -241,8 +241,10 @@ def test_busy_counter():
     def groups(low, high):
         return sum(1 for sample in samples
                    if sample.fate == "safe" and sample.index % 4 == 0 and low <= sample.time < high)
-    # The first group after the alignment may start or not, so the count from reset is open.
-    assert values[3] is None, "BUSY_LO from reset gives %s" % values[3]
+    # The candidate at the alignment is skipped, so the count from reset is exact as well. It
+    # includes the group after the last sample ahead of the pause.
+    before = groups(0, times[157]) + 1
+    assert values[3] == 64 * before, "BUSY_LO %s from reset for %d groups" % (values[3], before)
     after = groups(times[157], times[308])
     assert values[4] == 64 * after, "BUSY_LO %s after the clear for %d groups" % (values[4], after)
     assert values[5] == 4 * after, "OUTPUTS_LO %s for %d groups" % (values[5], after)

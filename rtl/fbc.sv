@@ -71,6 +71,7 @@ module fbc #(
   logic [1:0]       tap_wr_tag;
   logic [5:0]       tap_wr_k;
   logic [31:0]      tap_wr_data;
+  logic             tap_wr_blocked;
   logic             swap_valid;
   logic [1:0]       swap_tag;
   logic             tapread_valid;
@@ -325,6 +326,7 @@ module fbc #(
     .cw_addr           (cw_addr),
     .cw_data           (cw_data),
     .refresh_busy      (refresh_busy),
+    .tap_wr_blocked    (tap_wr_blocked),
     .cfg_enable        (cfg_enable),
     .cfg_delay         (cfg_delay),
     .cfg_exponent      (cfg_exponent),
@@ -431,7 +433,6 @@ module fbc #(
     .cfg_enable       (cfg_enable),
     .cfg_delay        (cfg_delay),
     .cfg_exponent     (cfg_exponent),
-    .tap_wr_valid     (tap_wr_valid),
     .rx_count         (rx_count),
     .rx_group         (rx_group),
     .rx_pos           (rx_pos),
@@ -495,6 +496,7 @@ module fbc #(
     .tap_wr_tag          (tap_wr_tag),
     .tap_wr_k            (tap_wr_k),
     .tap_wr_data         (tap_wr_data),
+    .tap_wr_blocked      (tap_wr_blocked),
     .swap_valid          (swap_valid),
     .swap_tag            (swap_tag),
     .tapread_valid       (tapread_valid),

@@ -10,6 +10,7 @@ module fbc_config (
   input  logic [15:0]     cw_data,
 
   input  logic            refresh_busy,
+  input  logic            tap_wr_blocked,
 
   // REGISTERS
   output logic [2:0]      cfg_enable,
@@ -76,6 +77,7 @@ module fbc_config (
   logic delay_in_range;
   logic disabled_only;
   logic refused;
+  logic tap_busy;
   logic tap_data_hi;
   logic mem_data_hi;
 
@@ -90,8 +92,14 @@ module fbc_config (
     endcase
   end
 
+  // A tap word is refused while the write register may still be full at the
+  // edge that would load it: the last word was taken a cycle ago, or the one
+  // it holds waits behind a FIR read.
+  assign tap_busy = tap_wr_valid || tap_wr_blocked;
+
   assign refused = cw_valid && (
                      (disabled_only && ensemble_enabled) ||
+                     (!global_word && (cw_addr == TAP_DATA_HI) && tap_busy) ||
                      (!global_word && (cw_addr == DELAY) && !delay_in_range) ||
                      (global_word && (cw_addr == MEM_DATA_HI) && (cfg_rotation || refresh_busy)));
 

@@ -9,7 +9,6 @@ module fbc_sched #(
   input  logic [2:0]           cfg_enable,
   input  logic [3*7-1:0]       cfg_delay,
   input  logic [3*4-1:0]       cfg_exponent,
-  input  logic                 tap_wr_valid,
 
   // RECEIVE COUNTS
   input  logic [3*24-1:0]      rx_count,
@@ -110,6 +109,24 @@ module fbc_sched #(
     end
   end
 
+  // SKIP AFTER ALIGNMENT
+  // The candidate at the alignment is already late, and running it would let
+  // the next group of the ensemble follow at once with an early deadline. So
+  // a group may start only once the candidate has moved on at an edge with
+  // the reference aligned. The candidate moves by one group at a time, so its
+  // low bit tells that it moved.
+  logic [2:0] skip_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_hold <= '1;
+    end else begin
+      for (int e = 0; e < 3; e++) begin
+        skip_hold[e] <= !ref_aligned[e] | (skip_hold[e] & (group_next[e][0] == cand_group[e][0]));
+      end
+    end
+  end
+
   // ELIGIBILITY
   logic [21:0] started_group [3];
   logic [2:0]  started_valid;
@@ -117,7 +134,7 @@ module fbc_sched #(
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
-      eligible[e] = cfg_enable[e] & ref_aligned[e] & cand_ready[e]
+      eligible[e] = cfg_enable[e] & ref_aligned[e] & !skip_hold[e] & cand_ready[e]
                   & !(started_valid[e] & (started_group[e] == cand_group[e]));
     end
   end
@@ -266,7 +283,7 @@ module fbc_sched #(
   logic advance_next;
 
   assign missing_next = !start & active_next & (step_next != 7'd0) & !present;
-  assign advance_next = !missing_next & !tap_wr_valid;
+  assign advance_next = !missing_next;
 
   // ENABLE COPIES
   // Each copy is its own register, kept through synthesis, so that every

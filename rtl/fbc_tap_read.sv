@@ -18,6 +18,7 @@ module fbc_tap_read #(
   input  logic [1:0]           tap_wr_tag,
   input  logic [5:0]           tap_wr_k,
   input  logic [31:0]          tap_wr_data,
+  output logic                 tap_wr_blocked,
   input  logic                 swap_valid,
   input  logic [1:0]           swap_tag,
   input  logic                 tapread_valid,
@@ -73,13 +74,14 @@ module fbc_tap_read #(
   localparam int FLIP_AHEAD = 2 * LANES;
 
   // TAP WRITE REGISTER
-  // A configuration tap word is written one cycle after tap_wr_valid. The
-  // scheduler has lowered the advance enable for exactly that cycle, so the
-  // write never meets a FIR read.
+  // A configuration tap word waits here for a cycle in which the FIR engine
+  // does not read its bank. The configuration refuses the next tap word while
+  // this one is blocked, so the register is free whenever tap_wr_valid is high.
   logic        write_valid;
   logic        write_bank;
   logic [7:0]  write_addr;
   logic [31:0] write_data;
+  logic        write_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,14 +90,18 @@ module fbc_tap_read #(
       write_addr <= '0;
       write_data <= '0;
     end else begin
-      write_valid <= tap_wr_valid;
       if (tap_wr_valid) begin
+        write_valid <= 1'b1;
         write_bank <= !bank_sel[tap_wr_tag];
         write_addr <= {tap_wr_tag, tap_wr_k};
         write_data <= tap_wr_data;
+      end else if (write_done) begin
+        write_valid <= 1'b0;
       end
     end
   end
+
+  assign tap_wr_blocked = write_valid & !write_done;
 
   // BANK FLIP
   logic [2:0]  flip_armed;
@@ -185,9 +191,12 @@ module fbc_tap_read #(
   assign request_bank = bank_sel[request_tag] ^ request_shadow;
 
   // ARBITRATION
-  // Priority on each bank: tap write, FIR group, tap read request, refresh.
+  // Priority on each bank: FIR tap read, tap write, tap read request, refresh.
   // The FIR holds its bank from the first to the last tap read of a group,
-  // stalls included, so no other read replaces the word a stall holds.
+  // stalls included, so no other read replaces the word a stall holds. A
+  // write leaves the macro's read data unchanged, so it may take a stalled
+  // cycle or one of the first steps of a group.
+  logic [1:0] fir_reads;
   logic [1:0] use_write;
   logic [1:0] use_fir;
   logic [1:0] use_request;
@@ -203,7 +212,8 @@ module fbc_tap_read #(
     for (int b = 0; b < 2; b++) begin
       logic taken;
 
-      use_write[b] = write_valid & (write_bank == 1'(b));
+      fir_reads[b] = adv_tap & grp_taps & (group_bank == 1'(b));
+      use_write[b] = write_valid & (write_bank == 1'(b)) & !fir_reads[b];
       use_fir[b] = !use_write[b] & grp_taps & (group_bank == 1'(b));
       taken = use_write[b] | use_fir[b];
       use_request[b] = !taken & request_valid & (request_bank == 1'(b));
@@ -213,6 +223,8 @@ module fbc_tap_read #(
       use_refresh_write[b] = !taken & rf_tap_wr_req & (refresh_write_bank == 1'(b));
     end
   end
+
+  assign write_done = |use_write;
 
   assign rf_tap_rd_grant = |use_refresh_read;
   assign rf_tap_wr_grant = |use_refresh_write;

@@ -10,7 +10,7 @@ import numpy
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
-from fbc_model import (FbcModel, ModelError, SKIP, CAPTURE, TAPS, READ_WAIT, TAP_READ_WAIT, bin_of_carrier, control_fields,
+from fbc_model import (FbcModel, ModelError, SKIP, CAPTURE, TAPS, READ_WAIT, TAP_READ_WAIT, TAP_WRITE_WAIT, bin_of_carrier, control_fields,
                        expected_words, fold, pattern_words, refresh_chain, sat, stimulus_word,
                        twiddle_words)
 
@@ -45,9 +45,14 @@ class Case:
         self.tap_until = -10
         self.stall_allowance = 16
         self.notes = []
+        self.offset_from = None
+        self.offsets = None
 
     def rx_time(self, ensemble, line):
-        return ORIGIN + int(math.floor(line * PERIOD + ensemble * OFFSET + 0.5))
+        offset = ensemble * OFFSET
+        if self.offset_from is not None and line >= self.offset_from:
+            offset = self.offsets[ensemble]
+        return ORIGIN + int(math.floor(line * PERIOD + offset + 0.5))
 
     def first_line_after(self, ensemble, cycle):
         line = max(0, int((cycle - ORIGIN) / PERIOD) - 1)
@@ -76,15 +81,17 @@ class Case:
 
     # CONTROL WORDS
 
-    def free(self, cycle):
+    def free(self, cycle, dense=False):
         if cycle in self.rx or cycle < 0:
             return False
+        if dense:
+            return True
         return not any(cycle + step in self.sample_cycles for step in range(-3, 4))
 
     def at(self, cycle):
         self.cursor = max(self.cursor, cycle)
 
-    def control(self, tag, address, data, gap=1):
+    def control(self, tag, address, data, gap=1, dense=False):
         # Words from different status sources are kept apart, because their order is not defined.
         if tag == GLOBAL and address == READ:
             self.at(self.tap_until + 4)
@@ -95,7 +102,7 @@ class Case:
             self.at(max(self.read_until, self.tap_until) + 4)
             gap = max(gap, 10)
         cycle = self.cursor
-        while not self.free(cycle):
+        while not self.free(cycle, dense):
             cycle += 1
         self.rx[cycle] = control_fields(tag, address, data & 0xFFFF)
         self.cursor = cycle + gap
@@ -113,13 +120,13 @@ class Case:
         self.control(ensemble, EXPONENT, exponent)
         self.control(ensemble, STEP, step)
 
-    def load_taps(self, ensemble, taps, swap=True, gap=1):
-        self.control(ensemble, TAP_ADDR, 0, gap)
+    def load_taps(self, ensemble, taps, swap=True, gap=1, dense=False):
+        self.control(ensemble, TAP_ADDR, 0, gap, dense)
         for h_i, h_q in taps:
-            self.control(ensemble, TAP_DATA_LO, h_q, gap)
-            self.control(ensemble, TAP_DATA_HI, h_i, gap)
+            self.control(ensemble, TAP_DATA_LO, h_q, gap, dense)
+            self.control(ensemble, TAP_DATA_HI, h_i, gap, dense)
         if swap:
-            self.control(ensemble, SWAP, 0, gap)
+            self.control(ensemble, SWAP, 0, gap, dense)
 
     def load_pattern(self, words):
         self.control(GLOBAL, MEM_ADDR, 0)
@@ -351,13 +358,52 @@ def run_stalls(case):
     case.at(case.rx_time(0, lines - 10))
     for ensemble in range(3):
         case.read(ensemble, UNDERRUNS)
-    case.end(case.rx_time(2, lines - 1) + 20)
 
     for ensemble, setting in settings.items():
         base = case.first_line_after(ensemble, enables[ensemble])
         jitter = newest_jitter(case, ensemble, base, setting["delay"], 7)
         case.reference(ensemble, range(lines), table(rng, lines, 2047), word_types[ensemble],
                        setting["latency"], setting["phase"], jitter)
+    tap_words_at_control_rate(case, lines)
+
+
+def tap_words_at_control_rate(case, first_line):
+    # Ensembles 1 and 2 run at the smallest supported D - T on bank 1, while the host loads
+    # the taps of the disabled ensemble 0 with a control word in every cycle without a sample.
+    lines = first_line + 700
+    rng = case.rng
+    margin = smallest_margin(case.lanes)
+    latency = 4
+    mark_lines = {1: first_line + 20, 2: first_line + 21}
+    for ensemble in range(3):
+        word_type = marks(mark_lines.get(ensemble, lines), 1000)
+        case.samples(ensemble, range(first_line, lines), table(rng, lines, 2047), word_type)
+        if ensemble in mark_lines:
+            case.reference(ensemble, range(first_line, lines), table(rng, lines, 2047), word_type,
+                           latency, 50)
+    case.at(case.rx_time(0, first_line - 4))
+    for ensemble in range(3):
+        case.control(ensemble, CTRL, 0)
+    for ensemble in (1, 2):
+        case.control(ensemble, DELAY, latency + margin)
+        case.control(ensemble, CTRL, 1)
+    case.at(case.rx_time(0, first_line + 60))
+    case.control(GLOBAL, CLEAR, 0)
+
+    # A set into bank 0, which no group reads, then one into bank 1, which is read, eight
+    # times at different phases of the groups.
+    for repeat in range(8):
+        case.at(case.rx_time(0, first_line + 80 + 60 * repeat) + 7 * repeat)
+        case.load_taps(0, random_taps(rng, 32767), dense=True)
+        case.load_taps(0, random_taps(rng, 32767), swap=False, dense=True)
+        case.control(0, SWAP, 0, dense=True)
+    case.control(0, TAP_READ, 59)
+    case.control(0, TAP_READ, 0x100 | 59)
+    case.at(case.rx_time(0, lines - 10))
+    for ensemble in (1, 2):
+        case.read(ensemble, UNDERRUNS)
+    case.read(GLOBAL, REJECTED)
+    case.end(case.rx_time(2, lines - 1) + 20)
 
 
 def run_presence(case):
@@ -509,7 +555,59 @@ def run_startup(case):
     case.at(case.rx_time(0, lines - 8))
     case.read(0, STATE)
     case.read(1, STATE)
-    case.end(case.rx_time(2, lines - 1) + 20)
+    enables_after_alignment(case, lines)
+
+
+def enables_after_alignment(case, first_line):
+    # Ensembles 1 and 2 run at the smallest supported D - T with their receive samples one
+    # cycle apart and the latest reference phase, while ensemble 0 is enabled again and again.
+    # Its mark is the L-th sample after each enable, so one of its groups is due at once when
+    # the mark returns and aligns it.
+    lines = first_line + 600
+    rng = case.rng
+    lanes = case.lanes
+    latency = 3
+    case.offset_from = first_line
+    case.offsets = {1: 0, 2: 1, 0: 37}
+    mark_lines = {1: first_line + 20, 2: first_line + 21}
+    values = {ensemble: table(rng, lines, 2047) for ensemble in range(3)}
+    for ensemble in (1, 2):
+        word_type = marks(mark_lines[ensemble], 1000)
+        case.samples(ensemble, range(first_line, lines), values[ensemble], word_type)
+        case.reference(ensemble, range(first_line, lines), table(rng, lines, 2047), word_type,
+                       latency, 56)
+    case.samples(0, range(first_line, lines), values[0], lambda line: 0)
+
+    case.at(case.rx_time(0, first_line - 4))
+    for ensemble in range(3):
+        case.control(ensemble, CTRL, 0)
+    for ensemble in range(3):
+        delay = latency + smallest_margin(lanes) if ensemble else 10
+        case.configure(ensemble, delay, 15)
+        case.load_taps(ensemble, random_taps(rng, 4096))
+    for ensemble in (1, 2):
+        case.control(ensemble, CTRL, 1)
+    case.at(case.rx_time(1, first_line + 40))
+    case.control(GLOBAL, CLEAR, 0)
+
+    mark_set = set()
+    cycle = case.rx_time(1, first_line + 50)
+    while cycle < case.rx_time(0, lines - 20):
+        case.at(cycle)
+        case.control(0, CTRL, 0)
+        enable = case.control(0, CTRL, 1)
+        mark_set.add(case.first_line_after(0, enable) + lanes - 1)
+        cycle = enable + rng.randint(300, 600)
+    for line in mark_set:
+        time = case.rx_time(0, line)
+        case.rx[time] = (0, 1) + case.rx[time][2:]
+    word_type = lambda line: int(line in mark_set)
+    case.reference(0, range(first_line, lines), table(rng, lines, 2047), word_type, 0, 8)
+
+    case.at(case.rx_time(0, lines - 10))
+    for ensemble in (1, 2):
+        case.read(ensemble, UNDERRUNS)
+    case.end(case.rx_time(0, lines - 1) + 20)
 
 
 def run_silent(case):
@@ -685,13 +783,15 @@ def run_config(case):
     case.read(GLOBAL, REJECTED)
     case.read(GLOBAL, MEM_ADDR)
 
-    # older taps of ensemble 1 in both banks, bank 0 active
-    case.load_taps(1, random_taps(rng, 32767))
+    # Older taps of ensemble 1 in both banks, bank 0 active. Bank 1 is read by ensembles 0
+    # and 2, so its tap words keep the rate that is always taken.
+    paced = (TAP_WRITE_WAIT + 1) // 2
+    case.load_taps(1, random_taps(rng, 32767), gap=paced)
     case.load_taps(1, random_taps(rng, 32767))
 
-    # tap load of ensemble 1 at one control word per receive slot
+    # tap load of ensemble 1 into bank 1 while ensembles 0 and 2 run
     case.at(case.rx_time(0, 300))
-    case.load_taps(1, settings[1]["taps"], swap=False, gap=19)
+    case.load_taps(1, settings[1]["taps"], swap=False, gap=paced)
     case.at(case.cursor + 300)
     for k in range(TAPS):
         case.control(1, TAP_READ, 0x100 | k, gap=40)
