@@ -310,9 +310,107 @@ def test_refresh_latency():
     assert not record["exact"] and record["leave"] == last + 2 + 5394, "word at %s" % record["leave"]
 
 
+def load_words(ensemble, taps, cycle, spacing=1):
+    words = [(cycle, 0, control_fields(ensemble, 0x06, 0))]
+    for h_i, h_q in taps:
+        cycle += spacing
+        words.append((cycle, 0, control_fields(ensemble, 0x07, h_q & 0xFFFF)))
+        cycle += spacing
+        words.append((cycle, 0, control_fields(ensemble, 0x08, h_i & 0xFFFF)))
+    return words, cycle + 1
+
+
+def aligned_traffic(ensemble, lines, start, phase, mark, rng):
+    period = 58.59375
+    times = [start + int(line * period) for line in range(lines)]
+    words = []
+    for line in range(lines):
+        word_type = int(line == mark)
+        words.append((times[line], 0, (ensemble, word_type, rng.randint(0, 4095), rng.randint(0, 4095))))
+        words.append((times[line] + phase, 1, (ensemble, word_type, rng.randint(0, 4095), rng.randint(0, 4095))))
+    return words, times
+
+
+def test_skip_after_alignment():
+    rng = random.Random(9)
+    taps = [(rng.randint(-4096, 4096), rng.randint(-4096, 4096)) for k in range(60)]
+
+    def fates(phase):
+        stimulus = [(0, 0, control_fields(0, 0x01, 8)), (1, 0, control_fields(0, 0x02, 15))]
+        words, cycle = load_words(0, taps, 2)
+        stimulus += words + [(cycle, 0, control_fields(0, 0x09, 0)), (cycle + 1, 0, control_fields(0, 0x00, 1))]
+        words, times = aligned_traffic(0, 40, 300, phase, 3, rng)
+        samples, status, alarms = FbcModel().run(stimulus + words)
+        return {sample.index: sample.fate for sample in samples if sample.index is not None}, times
+
+    # The mark is sample 3, so group 1 is the candidate when it returns 8 cycles later. That
+    # group is skipped, and group 2, whose slot is freed after the alignment, is in time.
+    result, times = fates(8)
+    assert [result[n] for n in range(4, 8)] == ["dead"] * 4, "group 1 %s" % [result[n] for n in range(4, 8)]
+    assert [result[n] for n in range(8, 40)] == ["safe"] * 32, "later groups %s" % result
+
+    # With the alignment in the cycle of sample 4, which frees the slot of group 2, whether
+    # group 2 starts depends on cycle timing.
+    result, times = fates(times[4] - times[3])
+    assert [result[n] for n in range(8, 12)] == ["undefined"] * 4, "group 2 %s" % [result[n] for n in range(8, 12)]
+    assert [result[n] for n in range(12, 40)] == ["safe"] * 28, "later groups %s" % result
+
+
+def test_tap_word_refusal():
+    rng = random.Random(10)
+    taps = [(rng.randint(-4096, 4096), rng.randint(-4096, 4096)) for k in range(60)]
+
+    def read(cycle, tag, address):
+        return (cycle, 0, control_fields(3, 0x04, (tag << 8) | address))
+
+    # No group runs: a TAP_DATA_HI in the cycle after a taken one is refused, one two cycles
+    # after it is taken.
+    stimulus = [(0, 0, control_fields(0, 0x06, 5)), (1, 0, control_fields(0, 0x07, 0x1111)),
+                (2, 0, control_fields(0, 0x08, 0x2222)), (3, 0, control_fields(0, 0x08, 0x3333)),
+                (5, 0, control_fields(0, 0x08, 0x4444)), read(10, 3, 0x15), read(20, 0, 0x06),
+                (30, 0, control_fields(0, 0x0A, 0x105)), (200, 0, control_fields(0, 0x0A, 0x106))]
+    samples, status, alarms = FbcModel().run(stimulus)
+    values = [record.value for record in status]
+    assert values == [1, 7, 0x2222, 0x1111, 0x4444, 0x1111], "idle bank gives %s" % values
+
+    # Ensemble 1 runs on bank 1, which is the shadow bank of ensemble 0.
+    stimulus = [(0, 0, control_fields(1, 0x01, 8)), (1, 0, control_fields(1, 0x02, 15))]
+    words, cycle = load_words(1, taps, 2)
+    stimulus += words + [(cycle, 0, control_fields(1, 0x09, 0)), (cycle + 1, 0, control_fields(1, 0x00, 1))]
+    words, times = aligned_traffic(1, 200, 300, 20, 3, rng)
+    stimulus += words
+
+    def run(spacing, use):
+        free = [cycle for cycle in range(times[40], times[199]) if all(abs(cycle - t) > 3 for t in times)]
+        words, last = load_words(0, taps, 0, spacing)
+        placed = [(free[cycle], port, fields) for cycle, port, fields in words]
+        after = free[last + spacing]
+        extra = [read(after, 3, 0x15), (after + 40, 0, control_fields(0, 0x0A, 0x100 | 59))]
+        if use:
+            extra += [(after + 400, 0, control_fields(0, 0x09, 0)), (after + 410, 0, control_fields(0, 0x00, 1))]
+            traffic, ensemble_times = aligned_traffic(0, 30, after + 430, 30, 3, rng)
+            extra += [word for word in traffic if word[0] < times[199]]
+        samples, status, alarms = FbcModel().run(stimulus + placed + extra)
+        return [record.value for record in status]
+
+    # At one word a cycle the outcome follows the engine's timing, so REJECTED and the tap
+    # read back are loose, and using those taps is an error.
+    assert run(1, False) == [None, None, None], "fast load gives %s" % run(1, False)
+    try:
+        run(1, True)
+    except ModelError:
+        pass
+    else:
+        raise AssertionError("estimates from loose taps raised no error")
+
+    # At one tap word in 62 cycles every word is taken.
+    values = run(31, True)
+    assert values == [0, taps[59][0] & 0xFFFF, taps[59][1] & 0xFFFF], "paced load gives %s" % values
+
+
 TESTS = [test_output_rounding, test_transforms_against_numpy, test_delta_through_refresh,
          test_refresh_moves_taps_toward_channel, test_peak_tie, test_mark_in_flight, test_busy_counter,
-         test_refresh_latency]
+         test_refresh_latency, test_skip_after_alignment, test_tap_word_refusal]
 
 
 def main():
