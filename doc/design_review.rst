@@ -133,9 +133,13 @@ Budgets
      - A tap word completed as a group of another ensemble starts on the same bank waits up to 59 cycles,
        and the next control word, 19.5 cycles later, overwrites the single address and data registers.
      - serious
-     - A completed tap word takes its bank in the next cycle with the read enable low, and the engine
-       stalls for that cycle. At one tap word per 39 cycles an output takes 16.4 cycles, under 19.53.
-     - run ``config`` (taps loaded at the highest control rate while another ensemble runs, all read back)
+     - A completed tap word waits in a write register for a cycle in which the FIR engine does not read
+       its bank (a stall or the first L steps of a group) and never stalls the engine, so the budget of
+       16 cycles an output holds at any rate of tap words. A group reads a bank in at most 60 consecutive
+       cycles, so the word waits at most 60 cycles. A ``TAP_DATA_HI`` that would overwrite a waiting word
+       is refused and counted in ``REJECTED``. It is always taken 62 cycles after the previous one.
+     - run ``config`` (taps loaded at one tap word in 62 cycles while two ensembles run, all read back);
+       run ``stalls`` (one control word in every free cycle while two ensembles run at D - T = 7)
    * - B2
      - SRAM input hold at the slow corner is about 0.86 ns on ``A_DIN`` and 0.7 to 0.85 ns on addresses.
        A flop beside the pins fails by 0.52 ns at zero skew and about 1.0 ns with the SRAM clock 0.5 ns late.
@@ -148,6 +152,18 @@ Budgets
      - minor
      - The specification states the smallest supported D - T for each lane count.
      - run ``stalls`` at the chosen lane count
+   * - B4
+     - An ensemble that aligns when its candidate group is already due runs that group and then its
+       next group, both with earlier deadlines than a waiting group of another ensemble. With four
+       lanes, two ensembles at D - T = 7 and a third re-enabled with its mark as sample 3, a group of
+       ensemble 2 has three groups ahead of it, needs 4 (60 + L) + 8 = 264 cycles against 234, and
+       underruns. Five and six lanes need 268 and 272.
+     - serious
+     - The candidate at the first alignment after an enable is skipped, so the first group of the
+       ensemble is eligible no earlier than L periods before its deadline, and each other ensemble puts
+       at most one group into a waiting group's window (specification, sections Scheduler and Deadline
+       and the smallest loop delay).
+     - run ``startup`` (the case above, every sample of ensembles 1 and 2 cancelled); model self-test
 
 Second reading of the plan
 --------------------------
@@ -169,7 +185,7 @@ Second reading of the plan
      - The capture registers take a word at every edge and the stall travels down the pipeline as a
        bubble: the repeated word after a stall is marked invalid, and every register with state behind
        the capture registers holds in that cycle. The history read path keeps no multiplexer.
-     - run ``stalls``; run ``config`` (stalls from tap words)
+     - run ``stalls``; run ``silent``
    * - R2
      - A capture has no exit if its ensemble's samples stop after the frame mark. After 4,000 of 5,208
        samples the ensemble goes silent, the engine waits for good, and a later resumption folds
@@ -187,8 +203,8 @@ Second reading of the plan
        left on the output since the enable.
      - run ``startup``; model self-test
    * - R4
-     - A tap bank is released before its last tap word has been captured, if a tap-word stall holds the
-       capture register in the cycle after the last read, and the refresh reads the bank in that cycle.
+     - A tap bank is released before its last tap word has been captured, if a stall holds the capture
+       register in the cycle after the last read, and the refresh reads the bank in that cycle.
      - serious in the plan
      - The capture registers are never held (R1), so the last tap word is taken at the edge after its
        read whatever happens in that cycle, and the bank can be released right after the last read.

@@ -192,16 +192,17 @@ of every earlier word.
      - ``TAP_ADDR`` increments
      - c + 1
    * - ``TAP_DATA_HI``
-     - ``{h_i, h_q}`` written to word ``{e, k}`` of the ensemble's shadow bank, with k the value of
-       ``TAP_ADDR`` before the increment. The FIR engine does not advance at this edge.
-     - c + 3
+     - ``{h_i, h_q}`` written to word ``{e, k}`` of the bank that was the ensemble's shadow bank at
+       c + 1, with k the value of ``TAP_ADDR`` before the increment. The write waits for a cycle in
+       which the FIR engine does not read that bank, and never stalls the engine.
+     - c + 3 to c + 63
    * - ``SWAP``
      - bank select of the ensemble flips
      - c + 2
    * - ``TAP_READ``
-     - the tap bank is read in the first cycle in which it is free, at c + 3 at the earliest. The words
-       0x90 and 0x91 enter the status queue two edges after the read.
-     - c + 3 or later
+     - the tap bank is read in the first cycle in which it is free, at c + 3 at the earliest and
+       c + 123 at the latest. The words 0x90 and 0x91 enter the status queue two edges after the read.
+     - c + 3 to c + 123
    * - ``MEM_DATA_HI``
      - ``MEM_ADDR`` increments
      - c + 1
@@ -296,7 +297,8 @@ is 1. An address not listed reads 0 and ignores writes.
      - write, disabled only
      - 15:0
      - none
-     - ``h_i``. Writes ``{h_i, h_q}`` to the shadow bank at ``TAP_ADDR``.
+     - ``h_i``. Writes ``{h_i, h_q}`` to the shadow bank at ``TAP_ADDR``. Also refused while the word of
+       the previous taken ``TAP_DATA_HI`` may still wait, as described below.
    * - 0x09
      - ``SWAP``
      - write, disabled only
@@ -343,11 +345,27 @@ is 1. An address not listed reads 0 and ignores writes.
      - 0
      - direct-path peak index of the last completed refresh
 
+A taken ``TAP_DATA_HI`` (of any ensemble) leaves its word in a single write register from c + 2 until
+the first cycle in which the FIR engine does not read the word's bank. A group reads a bank in at most
+60 consecutive cycles, and stalled cycles and the first L steps of each group read none, so the word is
+written at c + 63 at the latest. A later ``TAP_DATA_HI`` taken at c' is refused when either holds:
+
+- the previous taken ``TAP_DATA_HI`` was taken at c' - 1;
+- the previous word still waits in the register in the cycle after c' and the FIR engine reads its
+  bank in that cycle.
+
+At the ports this means that a ``TAP_DATA_HI`` is always taken when it comes 62 or more cycles after
+the previous taken one, or 2 or more cycles after it while no group reads the bank of the previous
+word (for example while no enabled ensemble has that bank active). Faster words are refused only
+while the FIR engine reads that bank, and the host reads ``REJECTED`` or ``TAP_ADDR`` to know which
+were taken. Tap words cost the running ensembles no engine cycle at any rate.
+
 ``TAP_READ`` is never refused. Its request waits in a single register until the bank is free, and a
 second ``TAP_READ`` that arrives while one waits replaces it, so the host waits for 0x91 before it sends
-the next. The FIR engine holds a bank for at most 60 advancing and 59 waiting cycles of one group, plus
-one cycle for each tap word written meanwhile. A tap word takes two control words, so even at one
-control word a cycle the read is made within 250 cycles of c.
+the next. The request is pending from c + 2. The FIR engine holds a bank for at most 60 reading and 59
+waiting cycles of one group, and then leaves it free for the first L steps of the next group. A waiting
+tap word can take the first of these cycles, but never two in a row, so the read is made at c + 123 at
+the latest.
 
 Global registers
 ----------------
@@ -456,8 +474,8 @@ Tag 3. An address not listed reads 0 and ignores writes.
 ``BUSY`` and ``OUTPUTS`` are 32 bits and wrap. The 16-bit counters stop at 0xFFFF.
 
 ``BUSY`` counts the cycles in which the FIR engine holds a group and advances it by one step. A group
-that completes advances 60 + L times, which is 64 with four lanes. A stall cycle is not counted, whether
-the engine waits for a reference sample or for a configuration tap write. A group that is abandoned
+that completes advances 60 + L times, which is 64 with four lanes. A stall cycle, in which the engine
+waits for a reference sample, is not counted. A group that is abandoned
 counts the steps it made before. When the group is abandoned because its ensemble is disabled, the
 cycle of the disable counts if the engine advanced in it.
 
@@ -544,11 +562,16 @@ Requests that meet
        engine stalls until then.
    * - tap bank macro
      - configuration tap word, FIR group, ``TAP_READ``, refresh read, refresh write
-     - one access a cycle, in that order of priority. The loser waits and is not lost. The FIR holds
-       the bank from the first to the last tap read of a group (steps L to 59 + L), stall cycles
-       included, and leaves it free in the first L steps of each group. A configuration tap word stalls
-       the FIR engine for its one cycle, whichever bank it writes. The refresh reads the active bank of
-       its ensemble and writes the shadow bank, which are different macros.
+     - one access a cycle, in that order of priority, except that the FIR holds the bank against
+       ``TAP_READ`` and the refresh from the first to the last tap read of a group (steps L to 59 + L),
+       stall cycles included. A configuration tap word is written in the first cycle in which the FIR
+       does not read the bank, which can be a stall cycle, and never stalls the engine. The FIR leaves
+       the bank free in the first L steps of each group. The loser waits and is not lost, except a
+       ``TAP_DATA_HI`` refused as in section Ensemble registers. The refresh reads the active bank of
+       its ensemble and writes the shadow bank, which are different macros. A tap word that still
+       waits when its ensemble is swapped and enabled is written before any group of that ensemble
+       reads the bank, because its first group starts only after two samples of the ensemble since
+       the enable (specification, section Scheduler), and at 2.048 Msps they are 58 cycles apart.
    * - tap word in a shadow bank
      - configuration tap word and refresh write
      - never meet. Tap words are refused while the ensemble is enabled, and a disable misses the
@@ -556,9 +579,10 @@ Requests that meet
        configuration tap word at c + 4.
    * - tap word
      - ``TAP_READ`` and a write to the same word
-     - a ``TAP_READ`` sent after a ``TAP_DATA_HI`` or a ``SWAP`` sees it. A read that still waits when a
-       later tap word is written, or when a refresh writes the word, returns the old or the new word,
-       and the order is free.
+     - a ``TAP_READ`` sent after a taken ``TAP_DATA_HI`` or a ``SWAP`` sees it, because the tap word has
+       priority over the read on its bank and a read waits as long as the word does. A read that
+       still waits when a later tap word is taken, or when a refresh writes the word, returns the old
+       or the new word, and the order is free.
    * - bank select of an ensemble
      - ``SWAP`` and a refresh flip
      - ``SWAP`` is taken only while the ensemble is disabled, and the disable cancels a pending flip.

@@ -137,8 +137,20 @@ A group g of ensemble e is eligible when all of these hold:
 - its first sample has not been received yet (a group whose first output has already left is skipped,
   and the scheduler moves on to the next group of e);
 - the reference of e is aligned;
+- sample (g - 1) L of e was taken at or after the edge that took the reference mark of the first
+  alignment since the enable;
 - the second-newest reference sample that it needs, ``x[gL + L - 2 - D_e]``, is present, or lies below the
   first aligned index and reads as 0.
+
+The group that satisfies the second and third conditions is the candidate of e, and there is exactly
+one. The fifth condition skips the candidate at the first alignment after an enable. That group is
+already behind, because its slot was freed before the reference could be used. If it ran, the next
+group of e would become eligible when its first sample arrived, with a deadline only L periods later,
+and a waiting group of another ensemble could then have three groups ahead of it instead of two
+(section Deadline and the smallest loop delay). The first group that e may start therefore has its
+slot freed at the alignment or after it. In the RTL a flag per ensemble is held while the reference is not
+aligned and cleared at the first edge at which the candidate moves on with the reference aligned. A
+realignment does not set it.
 
 Among eligible groups the scheduler starts the one with the earliest deadline, which is the one whose
 first output index lies the fewest samples ahead of its ensemble's receive count. A tie goes to the
@@ -154,9 +166,9 @@ disabled is abandoned at once.
 
 Until its reference is aligned, an enabled ensemble gets no groups, and its samples leave uncancelled
 without counting as underruns. Every estimate before the alignment would be 0 (r = 0 for every E), so
-the output words are the same as if they had been cancelled. Right after an alignment the first group
-may come too late for its first samples, which then count as underruns; their words are again those of
-a zero estimate, but the count depends on timing.
+the output words are the same as if they had been cancelled. The samples of the skipped candidate, and
+those of any earlier group whose first sample arrives after the alignment, leave uncancelled and count
+as underruns. Their words are again those of a zero estimate.
 
 With this rule the outputs are bit-exact at sample level whenever no underrun occurs. The outputs of
 an ensemble whose reference stops after sample M are cancelled for every group with
@@ -167,9 +179,8 @@ Advance enable and stalls
 
 The advance enable for cycle c is low unless the reference sample that the history's read port reads
 at edge c + 2 was written at or before edge c + 1, so a sample counts as present from the cycle after
-its write and the two ports never meet on one address. It is also low in the cycle in which a
-configuration tap word is written (see Tap banks). It is registered, and each lane, the sample window
-and the tap read path have their own copy, which synthesis keeps.
+its write and the two ports never meet on one address. Nothing else lowers it. It is registered, and
+each lane, the sample window and the tap read path have their own copy, which synthesis keeps.
 
 A stall travels down the engine's pipeline as a bubble. The read enables of the history and of the tap
 bank are low at the stalled edge, so the macros' outputs keep the last word read. The capture
@@ -180,6 +191,11 @@ stall is lost, and no multiplexer sits in front of a capture register. Because t
 takes the last tap word at the edge after its read, whatever the engine does in that cycle, a tap bank
 can be given to another user from the cycle after the group's last tap read.
 
+A write with the read enable low leaves the macro's output unchanged. A configuration tap word can
+therefore be written in a stalled cycle of a group on its bank, or in steps 0 to L - 1 of a group,
+which read no tap. A group reads its bank in at most 60 consecutive cycles, so a tap word waits at most
+60 cycles for its bank.
+
 Deadline and the smallest loop delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -187,12 +203,26 @@ Reference sample m of e arrives about T_e sample periods after output sample m, 
 period of phase between the links. The estimate of group g must be complete when receive sample gL
 arrives, which is ``D_e - T_e - L + 1`` periods after the arrival of its newest reference sample
 ``x[gL + L - 1 - D_e]``, less the phase. The group becomes eligible one period earlier, when its
-second-newest sample arrives.
+second-newest sample arrives. Its deadline window, from eligibility to receive sample gL, is therefore
+``(D_e - T_e - L + 2 - 1) * 58.6`` cycles, the last period being lost to link phase.
 
 The worst case has one group of another ensemble just started and one more with an earlier deadline
 waiting. The group then finishes ``2 (60 + L) + (60 + L) + 8`` cycles after it became eligible, with 8
-cycles of pipeline and rounding. The time available is ``(D_e - T_e - L + 2 - 1) * 58.6`` cycles after
-eligibility, the last period being lost to link phase.
+cycles of pipeline and rounding. This holds because each other ensemble puts at most one group into
+the window:
+
+- Consecutive groups of one ensemble have deadlines L periods apart, and the later one becomes eligible
+  only when the earlier one's first sample arrives, which is the earlier one's deadline.
+- The window is at most 5 periods long and at least 4 at the smallest supported D - T below. A second
+  group of the same ensemble ahead of the waiting group therefore follows one that is due at most
+  ``5 - L`` periods, so at most one period, after the waiting group became eligible. In steady state
+  that earlier group was eligible more than 3 periods before, so it has completed or is the group just
+  started.
+- After a first alignment, the candidate at the alignment is skipped (section Scheduler). The first
+  group that runs is eligible no earlier than the receipt of the sample that frees its slot, L periods
+  before its deadline, so it behaves as a group in steady state. Without the skip, the late candidate
+  and the group after it would both fall into the window, and the need would be ``4 (60 + L) + 8``,
+  which is 264, 268 and 272 cycles for four, five and six lanes.
 
 .. list-table::
    :header-rows: 1
@@ -201,22 +231,28 @@ eligibility, the last period being lost to link phase.
      - cycles needed
      - available at D - T = 8
      - smallest supported D - T
+     - available at that D - T
    * - 4
      - 200
      - 293
      - 7
+     - 234
    * - 5
      - 203
      - 234
      - 8
+     - 234
    * - 6
      - 206
      - 176
      - 9
+     - 234
 
 The smallest supported ``D_e - T_e`` is the smallest value for which the available time covers the
-need. The block supports D from 8 to 96; with the chosen lane count, ``D_e - T_e`` must be at least the
-value in the table.
+need. It is L + 3, where the window is 4 periods (234 cycles) for every lane count, against a need of
+200, 203 and 206 cycles. The block supports D from 8 to 96; with the chosen lane count, ``D_e - T_e``
+must be at least the value in the table. Configuration tap words take no engine cycle (section Tap
+banks), so the budget holds whatever the host writes to a disabled ensemble.
 
 Tap banks
 ~~~~~~~~~
@@ -228,13 +264,20 @@ ensemble had when the group started.
 
 Each bank serves one access a cycle, with this priority:
 
-1. a configuration tap word, which is written to the shadow bank of its ensemble at the third edge
-   after its second half is captured; the FIR engine stalls at that edge through the advance enable,
-   and the write leaves the macro's read data unchanged, so the held tap word survives;
-2. the FIR engine, which holds a bank from the first to the last tap read of each group on it, stalls
-   included;
+1. a tap read of the FIR engine;
+2. a configuration tap word, which waits in a write register for the first cycle from the third edge
+   after its second half is captured in which the FIR engine does not read its bank, and is then
+   written to the shadow bank that its ensemble had when the word was taken;
 3. a tap read request from the configuration registers;
 4. the refresh engine.
+
+The FIR engine holds a bank from the first to the last tap read of each group on it, stalls included,
+against the last two users, so that no other read replaces the word a stall holds. A configuration tap
+word may take a stalled cycle (section Advance enable and stalls). The write register holds one word.
+A ``TAP_DATA_HI`` is refused when the previous taken one was captured at the edge before, or when the
+word in the register cannot be written in the cycle of the decision because the FIR engine reads its
+bank, so the register is always free when a taken word reaches it. The rule at the ports is in the
+interface description, section Ensemble registers.
 
 Refresh
 -------
