@@ -180,7 +180,8 @@ Advance enable and stalls
 The advance enable for cycle c is low unless the reference sample that the history's read port reads
 at edge c + 2 was written at or before edge c + 1, so a sample counts as present from the cycle after
 its write and the two ports never meet on one address. Nothing else lowers it. It is registered, and
-each lane, the sample window and the tap read path have their own copy, which synthesis keeps.
+each lane, the sample window, the tap read path and the tap write arbitration have their own copy,
+which synthesis keeps.
 
 A stall travels down the engine's pipeline as a bubble. The read enables of the history and of the tap
 bank are low at the stalled edge, so the macros' outputs keep the last word read. The capture

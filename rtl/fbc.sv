@@ -141,6 +141,7 @@ module fbc #(
   // FIR ENGINE SIGNALS
   logic             adv_window;
   logic             adv_tap;
+  logic             adv_write;
   logic [LANES-1:0] lane_enable;
   logic [LANES-1:0] lane_first;
   logic [LANES-1:0] lane_last;
@@ -446,6 +447,7 @@ module fbc #(
     .ref_pend_index   (ref_pend_index),
     .adv_window       (adv_window),
     .adv_tap          (adv_tap),
+    .adv_write        (adv_write),
     .lane_enable      (lane_enable),
     .lane_first       (lane_first),
     .lane_last        (lane_last),
@@ -487,6 +489,7 @@ module fbc #(
     .clk                 (clk),
     .rst_n               (rst_sync_n),
     .adv_tap             (adv_tap),
+    .adv_write           (adv_write),
     .cfg_enable          (cfg_enable),
     .grp_begin           (grp_begin),
     .grp_taps            (grp_taps),

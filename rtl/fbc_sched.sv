@@ -28,6 +28,7 @@ module fbc_sched #(
   // ADVANCE ENABLE COPIES
   output logic                 adv_window,
   output logic                 adv_tap,
+  output logic                 adv_write,
   output logic [LANES-1:0]     lane_enable,
   output logic [LANES-1:0]     lane_first,
   output logic [LANES-1:0]     lane_last,
@@ -290,6 +291,7 @@ module fbc_sched #(
   // unit sees the enable one cycle after it is decided.
   logic advance_window_copy;
   logic advance_tap_copy;
+  logic advance_write_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -319,8 +321,20 @@ module fbc_sched #(
     end
   end
 
+  // The tap write arbitration has its own copy, so the address and data
+  // multiplexers at the tap banks add no load to the tap read path's copy.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_write_copy <= 1'b0;
+    end else begin
+      advance_write_copy <= advance_next;
+    end
+  end
+
   assign adv_window = advance_window_copy;
   assign adv_tap = advance_tap_copy;
+  assign adv_write = advance_write_copy;
 
   // STALL COUNT
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,6 +5,7 @@ module fbc_tap_read #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 adv_tap,
+  input  logic                 adv_write,
   input  logic [2:0]           cfg_enable,
 
   // GROUP IN PROGRESS
@@ -212,7 +213,7 @@ module fbc_tap_read #(
     for (int b = 0; b < 2; b++) begin
       logic taken;
 
-      fir_reads[b] = adv_tap & grp_taps & (group_bank == 1'(b));
+      fir_reads[b] = adv_write & grp_taps & (group_bank == 1'(b));
       use_write[b] = write_valid & (write_bank == 1'(b)) & !fir_reads[b];
       use_fir[b] = !use_write[b] & grp_taps & (group_bank == 1'(b));
       taken = use_write[b] | use_fir[b];
