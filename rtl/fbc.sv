@@ -73,6 +73,7 @@ module fbc #(
   logic [1:0]       tap_wr_tag;
   logic [5:0]       tap_wr_k;
   logic [31:0]      tap_wr_data;
+  logic             tap_wr_blocked;
   logic             swap_valid;
   logic [1:0]       swap_tag;
   logic             tapread_valid;
@@ -142,6 +143,7 @@ module fbc #(
   // FIR ENGINE SIGNALS
   logic             adv_window;
   logic             adv_tap;
+  logic             adv_write;
   logic [LANES-1:0] lane_enable;
   logic [LANES-1:0] lane_first;
   logic [LANES-1:0] lane_last;
@@ -328,6 +330,7 @@ module fbc #(
     .cw_addr           (cw_addr),
     .cw_data           (cw_data),
     .refresh_busy      (refresh_busy),
+    .tap_wr_blocked    (tap_wr_blocked),
     .cfg_enable        (cfg_enable),
     .cfg_delay         (cfg_delay),
     .cfg_exponent      (cfg_exponent),
@@ -434,7 +437,6 @@ module fbc #(
     .cfg_enable       (cfg_enable),
     .cfg_delay        (cfg_delay),
     .cfg_exponent     (cfg_exponent),
-    .tap_wr_valid     (tap_wr_valid),
     .rx_count         (rx_count),
     .rx_group         (rx_group),
     .rx_pos           (rx_pos),
@@ -448,6 +450,7 @@ module fbc #(
     .ref_pend_index   (ref_pend_index),
     .adv_window       (adv_window),
     .adv_tap          (adv_tap),
+    .adv_write        (adv_write),
     .lane_enable      (lane_enable),
     .lane_first       (lane_first),
     .lane_last        (lane_last),
@@ -489,6 +492,7 @@ module fbc #(
     .clk                 (clk),
     .rst_n               (rst_sync_n),
     .adv_tap             (adv_tap),
+    .adv_write           (adv_write),
     .cfg_enable          (cfg_enable),
     .grp_begin           (grp_begin),
     .grp_taps            (grp_taps),
@@ -498,6 +502,7 @@ module fbc #(
     .tap_wr_tag          (tap_wr_tag),
     .tap_wr_k            (tap_wr_k),
     .tap_wr_data         (tap_wr_data),
+    .tap_wr_blocked      (tap_wr_blocked),
     .swap_valid          (swap_valid),
     .swap_tag            (swap_tag),
     .tapread_valid       (tapread_valid),
