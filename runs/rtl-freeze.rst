@@ -28,6 +28,40 @@ hold, slew and load misses at the SRAM pins are met by the clock tree and the re
 cts-2, and the scan shift failure of the placed netlist came from the Icarus models, not from the
 chains (tests/scan_shift now runs on Verilator and passes on route-1).
 
+Changes after the freeze
+------------------------
+
+Four design faults, each shown at the ports by a test that fails on e31e71e, called for RTL changes
+after the freeze. They went in together so that the block is laid out once (run route-8), and the RTL
+of that layout is the state at commit 9fb5920.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 158de39, da8704d
+     - the scheduler skips the candidate group at an alignment, so the first group of a just-aligned
+       ensemble is the first whose slot frees after the alignment
+     - a just-aligned ensemble put three groups ahead of another ensemble's group at D - T = 7, which
+       needs 264 cycles against 234 (``startup`` run)
+   * - 158de39, da8704d
+     - a configuration tap word waits for a cycle without a FIR read of its bank instead of stalling
+       the engine, and a TAP_DATA_HI that finds the write register busy is refused
+     - tap words at one control word a cycle stalled the engine every other cycle and starved the
+       running ensembles (``stalls`` run)
+   * - 500390b
+     - the refresh multiplies each window point by the conjugate of the direct-path peak, shifted by the
+       peak's bit length, on the butterfly's multiplier
+     - the step carried the direct path's phase and could point away from the leak (``refresh`` run,
+       direct paths at 0, 90, 180 and 270 degrees)
+   * - 82e381e
+     - the reset synchroniser samples ``rst_n`` at the clock, and every SRAM enable is gated off one
+       edge before the registers clear
+     - a reset that fell inside an SRAM's setup window moved its pins while it wrote
+       (``make sram-reset``)
+
 Outline
 -------
 

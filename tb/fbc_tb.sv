@@ -111,7 +111,7 @@ module fbc_tb;
   int end_cycle = -1;
 
   int reset_release = RESET_EDGES - FIRST_EDGE;
-  int accept_cycle = 0;
+  int accept_cycle = RESET_EDGES - FIRST_EDGE + 3;
   int quiet_from = 1;  // empty window until the first reset word
   int quiet_word_until = 0;
   int quiet_sample_until = 0;
@@ -374,10 +374,10 @@ module fbc_tb;
           has_reset = 1'b1;
           rst_n = 1'b0;
           reset_release = next + int'(word[23:0]);
-          accept_cycle = reset_release + 2;
-          quiet_from = next;
-          quiet_word_until = reset_release + 1;
-          quiet_sample_until = reset_release + 3;
+          accept_cycle = reset_release + 3;
+          quiet_from = next + 3;
+          quiet_word_until = reset_release + 2;
+          quiet_sample_until = reset_release + 4;
           inflight_count = 0;
         end
         default: begin
@@ -388,7 +388,7 @@ module fbc_tb;
       endcase
     end
 
-    // Samples presented in reset or in the two edges after the release must never leave.
+    // Samples presented from the internal reset to the third edge after the release must never leave.
     accepted = has_rx && is_sample(rx_word[29:28], rx_word[27:26]) && next >= accept_cycle;
     if (has_rx && is_sample(rx_word[29:28], rx_word[27:26]) && !accepted) begin
       withheld_samples++;
