@@ -931,8 +931,10 @@ module fbc_refresh (
             rf_missed_tag <= 2'd0;
             rf_missed_reason <= 3'd0;
         end else begin
-            if (engine_finish) begin
-                refresh_peak[tag * 9 +: 9] <= best_index;
+            for (int e = 0; e < 3; e++) begin
+                if (engine_finish && (tag == 2'(e))) begin
+                    refresh_peak[e * 9 +: 9] <= best_index;
+                end
             end
             rf_missed_valid <= missed;
             if (missed) begin
