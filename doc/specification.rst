@@ -567,13 +567,13 @@ gate takes ``scan_en`` on its test input, so its registers shift. In functional 
 Size
 ----
 
-The cell counts come from a synthesis of the frozen RTL with every module kept as its own level
+The cell counts come from a synthesis of the RTL with every module kept as its own level
 (``scripts/size_by_unit.sh``). It runs the passes and settings of the flow's synthesis, with the
 slow-corner Liberty, ABC's area script and the 8.333 ns target, and differs only in that no module is
 flattened. The counts leave the six SRAM macros out. Buffers and ties are counted apart from the logic
 cells, because the flow removes ABC's buffers at the floorplan and sizes the netlist again.
 
-.. list-table:: Cells by unit, RTL at commit e31e71e, every module kept (written by scripts/size_by_unit.sh)
+.. list-table:: Cells by unit, RTL at commit db85e4d, every module kept (written by scripts/size_by_unit.sh)
    :header-rows: 1
 
    * - unit
@@ -602,82 +602,82 @@ cells, because the flow removes ABC's buffers at the floorplan and sizes the net
      - 481
      - 111,396
    * - refresh engine, butterfly aside
-     - 12,467
-     - 1,081
-     - 988
-     - 162,876
+     - 12,873
+     - 1,093
+     - 984
+     - 168,065
    * - FFT butterfly
-     - 15,248
+     - 15,578
      - 794
-     - 808
-     - 184,501
+     - 809
+     - 186,933
    * - estimate buffer
-     - 7,357
+     - 7,166
      - 791
-     - 673
-     - 110,375
+     - 699
+     - 105,407
    * - scheduler
-     - 5,049
-     - 468
-     - 291
-     - 67,070
+     - 5,116
+     - 472
+     - 296
+     - 67,501
    * - status
-     - 3,707
+     - 3,702
      - 468
-     - 372
-     - 54,457
+     - 367
+     - 54,339
    * - configuration
-     - 1,393
+     - 1,398
      - 310
-     - 163
-     - 25,897
+     - 165
+     - 26,013
    * - receive path
-     - 1,582
+     - 1,557
      - 313
-     - 73
-     - 26,441
+     - 75
+     - 26,218
    * - reference input
      - 3,019
      - 540
      - 229
      - 50,416
    * - monitor
-     - 5,682
+     - 5,721
      - 261
-     - 250
-     - 63,441
+     - 251
+     - 63,209
    * - tap read path
-     - 1,623
+     - 1,658
      - 382
-     - 92
-     - 30,294
+     - 110
+     - 30,964
    * - sample window
      - 1,211
      - 182
      - 59
      - 18,584
    * - the rest: reset synchroniser, SRAM wrappers, top level
+     - 29
+     - 3
      - 22
-     - 2
-     - 22
-     - 455
+     - 566
    * - total
-     - 99,092
-     - 6,788
-     - 5,944
-     - 1,240,389
+     - 99,760
+     - 6,805
+     - 5,990
+     - 1,243,797
    * - flat synthesis, same script
-     - 77,556
-     - 6,760
-     - 83,653
-     - 1,591,725
+     - 78,023
+     - 6,777
+     - 84,120
+     - 1,598,120
 
-The requirements estimate about 32,000 cells. The hierarchical synthesis gives 99,092 logic cells,
+The requirements estimate about 32,000 cells. The hierarchical synthesis gives 99,760 logic cells,
 3.1 times that. The four lanes take 40,732 of them (41%), and the refresh engine with its butterfly
-27,715 (28%). Nothing in the design was added or removed to move the count.
+28,451 (29%). Nothing in the design was added or removed to move the count.
 
-The hierarchical total differs from a flat synthesis. The same passes run flat give 77,556 logic cells
-and 83,653 buffers, close to the flow's own flat synthesis of the frozen RTL in run route-2 (77,312 logic
+The hierarchical total differs from a flat synthesis. The same passes run flat give 78,023 logic cells
+and 84,120 buffers, close to the flow's own flat synthesis of the same RTL in run route-8 (77,804 logic
 cells). Run synth-1 gave 72,986 logic cells at commit 511ccb7, before the last RTL changes to the refresh
 engine, the receive path and the estimate lookup. Keeping the boundaries therefore adds about 28% of
 logic cells and removes nearly all of ABC's buffers. ABC's own reports in the
@@ -695,7 +695,7 @@ synthesis logs give the cause. It is ABC's timing target:
 
 The boundaries also stop optimization across units. The flat netlist merges registers that hold the
 same value in two units and removes those whose outputs are unused at the top, such as the done flags
-of lanes 0 to 2, so it has 28 fewer flip-flops (6,760 against 6,788).
+of lanes 0 to 2, so it has 28 fewer flip-flops (6,777 against 6,805).
 
 Neither count is the size of the layout, since the flow removes ABC's buffers and resizes the netlist
 after synthesis. The signed layout (run route-3) holds 1.258 mm2 of standard cells.

@@ -279,3 +279,48 @@ draw's mutated netlist, not by another run of the check. Survivors that no short
 Not covered yet, although a short test can reach them: status-queue entries written by a
 missed-refresh word (0x81) or a realignment word (0x82) while another entry waits (seed 3). The read
 chain of ``peak_tie`` placed just ahead of those words would do it.
+
+Run on the RTL of route-8
+-------------------------
+
+The RTL changes after the freeze (runs/rtl-freeze.rst) moved the draw. The mutant check on the working
+tree after commit db85e4d, with the tests of that commit:
+
+::
+
+    FAIL  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The control draw passes with 19 of 20; its survivor 107 reloads ``window_base`` on every cycle of the
+update, which writes the same value, as survivor 105 did before. The all-modules draw has five
+survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - reading
+   * - 14
+     - the history's read port ignores the SRAM access enable
+     - the enable is low only from the edge before the reset clears the registers to the release. The
+       read registers are then cleared, so the only extra read is at the first of those edges. Its word
+       reaches the capture register, but ``read_valid`` is cleared with the reset, so it never enters
+       a valid slot of the sample chain, and the first group after the reset reads its own words
+   * - 15, 18, 20, 24
+     - the mutations of the earlier survivors 15, 18, 20 and 23 (clock gate enable, the two saturation
+       compares, ``grp_read`` at step 0)
+     - unchanged from the table above
+
+None of them changes an output, so no test can catch one, and the bar of 26 cannot be reached with
+this draw. The proofs of the check ended undecided within their time limit, and again with the
+configuration's ``patience`` at 5 (a trial configuration, not committed). The check stands as a
+pending row whose reason starts with ``tool:``. The bar was met with the old draw only because it held
+no more than four such mutants.
+
+The first run of the check on the new RTL did not reach the draw. With no mutant on, ``refresh`` failed
+on the flattened netlist that Yosys reads: the PEAK reads of ensembles 1 and 2 came back wrong. The
+write ``refresh_peak[tag * 9 +: 9] <= best_index`` became a shift of the 9-bit index across the
+27-bit register, whose out-of-range bits the Verilator model fills at random. The RTL bench never
+showed it, and before the phase cases of ``refresh`` no run read the PEAK of ensemble 1 or 2 after a
+refresh. Commit db85e4d writes each slot with a constant offset.
