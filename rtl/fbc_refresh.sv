@@ -345,6 +345,7 @@ module fbc_refresh (
     logic        engine_start;
     logic        update_done;
     logic        update_enter;
+    logic [8:0]  best_index;
 
     assign frame = step[9:2];
     assign phase = step[1:0];
@@ -742,7 +743,6 @@ module fbc_refresh (
     logic [8:0]         magnitude_index;
     logic               magnitude_valid;
     logic [33:0]        best_magnitude;
-    logic [8:0]         best_index;
     logic               best_valid;
     logic               square_load;
 
