@@ -107,6 +107,15 @@ proc time_routed {odb tag {corners {}}} {
       puts $script "set figures \[open $session.txt w\]"
       puts $script "puts \$figures \[concat $mode $corner \[worst max\] \[worst min\] \[sta::max_slew_violation_count\] \[sta::max_capacitance_violation_count\]\]"
       puts $script "close \$figures"
+      puts $script "set slew_file $session.slew"
+      puts $script {sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set pins [open $slew_file w]
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+  puts $pins $pin
+}
+close $pins}
       close $script
       file delete $session.txt
       lappend sessions $session
@@ -125,8 +134,14 @@ proc time_routed {odb tag {corners {}}} {
     set file [open $session.txt]
     lassign [gets $file] mode corner setup setup_end hold hold_end slew capacitance
     close $file
+    set slew_pins {}
+    if {[file exists $session.slew]} {
+      set file [open $session.slew]
+      set slew_pins [split [string trim [read $file]] \n]
+      close $file
+    }
     dict set figures "$mode $corner" [dict create setup $setup setup_end $setup_end hold $hold \
-      hold_end $hold_end slew $slew capacitance $capacitance]
+      hold_end $hold_end slew $slew capacitance $capacitance slew_pins $slew_pins]
   }
   return $figures
 }
@@ -276,6 +291,40 @@ proc net_shape {net} {
   return [lsort $pins]
 }
 
+# SIZING FOR SLEW
+proc pin_driver {name} {
+  set split [string last / $name]
+  set inst [$::block findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach source [[$iterm getNet] getITerms] {
+    if {[$source isOutputSignal] && ![[[$source getInst] getMaster] isBlock]} {
+      return [$source getInst]
+    }
+  }
+  return NULL
+}
+
+proc size_up {inst} {
+  set name [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> base drive]} {
+    return
+  }
+  foreach size {2 4 8 16} {
+    set master [[ord::get_db] findMaster ${base}_$size]
+    if {$size > $drive && $master ne "NULL" && "${base}_$size" ni $::env(DONT_USE_CELLS)} {
+      $inst swapMaster $master
+      utl::info FLW 978 "[$inst getName] sized up from $name to ${base}_$size for a slew limit."
+      return
+    }
+  }
+}
+
 # REPAIR ROUNDS
 # The stage repairs only a layout that breaks a limit, so a clean one passes through with its wires.
 # Each round repairs, reroutes the edited nets and times the result again, and a second round
@@ -354,6 +403,38 @@ while {($missed || ($edit ne "" && $round == 0)) && $round < 2} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+    # SLEW AT THE SIGN-OFF READING
+    # repair_design reads the corners in one session, and on route-8 it left u_history B_MEN 0.9 ps
+    # over its limit at the slow corner in two rounds: the nor2 that drives the pin took its input
+    # from a buf_1 with eight loads. A pin over its slew limit in the last reading gets its driver one
+    # size up, and so do the buffers and inverters that drive that driver's inputs.
+    set slew_pins {}
+    dict for {view values} $figures {
+      lappend slew_pins {*}[dict get $values slew_pins]
+    }
+    set sized {}
+    foreach name [lsort -unique $slew_pins] {
+      set driver [pin_driver $name]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lappend sized $driver
+      foreach iterm [$driver getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach source [[$iterm getNet] getITerms] {
+          set master [[[$source getInst] getMaster] getName]
+          if {[$source isOutputSignal] && [regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+            lappend sized [$source getInst]
+          }
+        }
+      }
+    }
+    foreach inst [lsort -unique $sized] {
+      size_up $inst
+    }
   }
   detailed_placement
   check_placement
