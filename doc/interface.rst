@@ -641,7 +641,8 @@ The reset and its minimum length are in the Barnaul-FBC specification, section R
 working at the first two rising edges with ``rst_n`` low (f and f + 1), and its registers clear just
 after the third (f + 2). It takes its first words at the third edge after the first edge with
 ``rst_n`` high (r + 3). From f + 3 to r + 2, ``out_valid`` and ``alarm`` are 0 and no link takes a word.
-The SRAMs take no access from f + 2 to r + 2, so their contents survive the reset.
+The SRAMs take no access from f + 2 to r + 2, so their contents survive the reset. At power-up, ``out_*`` and
+``alarm`` are undefined before f + 3.
 
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1) the eight chains run from ``scan_in[n]`` to
 ``scan_out[n]``. In functional mode both test inputs are 0.

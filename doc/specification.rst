@@ -538,7 +538,8 @@ Let f be the first rising edge at which ``rst_n`` is low and r the first at whic
      - takes its first words on ``rx_*`` and ``ref_*``.
 
 The minimum reset length is two rising edges with ``rst_n`` low, which holds the registers in reset
-for two cycles.
+for two cycles. At power-up the registers hold random values until the clear after f + 2, so
+``out_*`` and ``alarm`` are undefined before edge f + 3.
 
 The SRAM contents are not cleared and are random at power-up, so an ensemble's estimates are 0 only
 once it is enabled with loaded taps. Every SRAM wrapper gates its macro enable (``A_MEN``, and

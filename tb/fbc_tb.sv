@@ -10,6 +10,7 @@ module fbc_tb;
   localparam int REPORT_LIMIT = 8;
   localparam int RESET_EDGES = 4;
   localparam int FIRST_EDGE = RESET_EDGES + 2;  // edge of cycle 0
+  localparam int RESET_ACTED = 3 - FIRST_EDGE;   // first cycle after the power-up reset has cleared
   localparam int TAIL_CYCLES = 200;
   localparam int WATCHDOG_CYCLES = 200000;
   localparam int ALARM_DELAY = 4;
@@ -539,6 +540,12 @@ module fbc_tb;
   task automatic observe_edge(int launch);
     logic [31:0] seen;
     seen = {2'b00, out_tag, out_type, 2'b00, out_i, out_q};
+
+    // The internal reset clears the block only at the third edge with rst_n low, so the outputs
+    // before it come from the power-up state and are not judged.
+    if (launch < RESET_ACTED) begin
+      return;
+    end
 
     if ($isunknown(out_valid)) begin
       flag(LINK, $sformatf("cycle %0d: out_valid is unknown", launch));
