@@ -236,23 +236,28 @@ One cluster sits at the centroid of each lane, of ``u_sched``, ``u_config`` and 
 port registers of the west (``rx_*``, ``out_*``) and north (``ref_*``, ``alarm``) interfaces. The placer
 spreads those port registers well inside the core, so each of the two pin groups also gets a cluster on
 the core's edge in front of its pins. The rest lie on ten staggered rows over the core (408 um between
-clusters in a row, 151 um between rows), and two more close the gaps that the macros leave. Every
+clusters in a row, 151 um between rows), and two more (three on route-8) close the gaps that the macros leave. Every
 standard cell then has a cluster within 200 um, measured as Manhattan distance to the cluster's centre.
 Clusters keep out of the macros' keep-outs and of the half-density bands in front of the SRAM pins.
 
-.. list-table:: Spare cells, runs ``route-6`` and ``route-7`` (one placed database, byte for byte the same in both)
+.. list-table:: Spare cells, runs ``route-7`` (the same placed database as ``route-6``) and ``route-8``
    :header-rows: 1
 
    * - item
-     - value
+     - route-7
+     - route-8
    * - clusters
      - 67
+     - 68
    * - cells
      - 1,608 (134 flip-flops)
+     - 1,632 (136 flip-flops)
    * - area
      - 20,301 um2, 1.73% of the other standard cells' area
+     - 20,604 um2, 1.74%
    * - farthest standard cell from a cluster
      - 181 um (limit 200 um)
+     - 180.4 um
 
 ``make check-floorplan`` checks the clusters on the placed database: one at each named area and within
 50 um of its centroid, every standard cell within reach, every spare input on a tie net of its own

@@ -7,7 +7,10 @@ description. These notes give what the top needs to place, connect and time it.
 
 Every figure below comes from the signed layout of release 1.2, run route-7: a clean checkout of
 commit b549b0e built from synthesis to the ECO variant in an empty build folder, and names that run.
-Where a section compares with release 1.1, it names route-5, that release's layout.
+Where a section compares with release 1.1, it names route-5, that release's layout. Run route-8 lays
+out the RTL changes after the freeze with the same outline, pins, grid and flow. Its own figures are in
+runs/route-8.rst, and where it changes what the top sees (the reset's edges, the scan chains) the
+section says so.
 This command prints the clock, port, strap, pin and chain figures again from any routed database (DB, default the ECO variant's ``6_final.odb``), on two
 threads and without writing into the flow's folders::
 
@@ -403,7 +406,7 @@ Scan
 Every flip-flop is a scan flip-flop in one of eight chains, from ``scan_in[n]`` to ``scan_out[n]``. Each
 chain stays on one clock, so no chain crosses the refresh engine's clock gate.
 
-.. list-table:: Scan chains, run route-7
+.. list-table:: Scan chains, run route-8 (route-7 in brackets)
    :header-rows: 1
 
    * - chains
@@ -411,12 +414,12 @@ chain stays on one clock, so no chain crosses the refresh engine's clock gate.
      - lengths
    * - 0 to 5
      - free clock
-     - 851, 852, 851, 852, 851, 852
+     - 852, 852, 853, 852, 852, 853 (851, 852, 851, 852, 851, 852)
    * - 6 and 7
      - refresh engine's gated clock
-     - 825, 826
+     - 831, 832 (825, 826)
 
-The 6,760 flip-flops shift at 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` holds the
+The 6,777 flip-flops of route-8 (6,760 on route-7) shift at 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` holds the
 refresh engine's clock gate open. ``test_mode`` bypasses the reset synchroniser, so in test ``rst_n``
 reaches every register's reset directly and the tester holds it high while it shifts. ``test_mode``
 also holds every SRAM's access enable at 1. In functional operation the top ties ``scan_en`` and
