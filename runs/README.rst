@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the whole design. WNS and TNS are setup at the slow corner in the
 ``func`` mode from ``scripts/placed_timing.tcl`` (placement parasitics, ideal clocks), after the clock
 tree with propagated clocks, for route-1 the flow's own report after routing, and for route-2, eco-2,
-route-3, route-5, route-6 and route-7 the worst of ``signoff`` over both modes and all corners (with the
+route-3, route-5, route-6, route-7 and route-8 the worst of ``signoff`` over both modes and all corners (with the
 fill, the bound of ``make fill-timing`` in brackets).
 
 .. list-table::
@@ -243,6 +243,18 @@ fill, the bound of ``make fill-timing`` in brackets).
      - 0
      - 0 (main deck; a release of this size leaves the extra rules out)
      - SIGNOFF PASS, 30 checks, lock compared, record within bounds (18 figures), 45 minutes
+   * - route-8
+     - 3920ea7
+     - fresh clone of commit 3920ea7 in an empty build folder, ``make eco NUM_CORES=12`` (synthesis to
+       the finished base 58 minutes, 0 router violations); ECO stage two rounds (45 and 4 nets), its
+       second run at abf3cf2; ``make signoff SIGNOFF_ARGS="--record -j 8"`` at 69d3fb9
+     - +0.2265 (+0.0033 with the fill)
+     - 0
+     - +0.1164 fast
+     - 0
+     - 0 (main deck and extra rules, with the fill); density deck: only ``TM2.c`` open (the top's)
+     - SIGNOFF OPEN, 28 checks passed, lock compared, mutants open (``tool:`` row); own checks pass;
+       1 h 04 min
 
 Records:
 
@@ -278,3 +290,9 @@ Records:
   deck's figures by layer
 - strict-antenna-route-7.txt: the stricter antenna deck on route-7's GDS
 - signoff-release-1.2.txt: the log of ``signoff run --release`` on route-7
+- route-8.rst: the layout of the RTL changes after the freeze: the faults and their tests, the ECO
+  stage's slew sizing, the fill's timing by endpoint class, the density and stricter antenna runs and
+  the sign-off figures against route-7; route-8.png is its routed picture
+- signoff-route-8.txt: excerpt of ``make signoff --record`` on route-8
+- density-route-8.txt: ``signoff run signoff/fbc-density.toml --only drc`` on route-8
+- strict-antenna-route-8.txt: the stricter antenna deck on route-8's GDS
