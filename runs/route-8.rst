@@ -281,3 +281,11 @@ Not run on route-8: a release run (the release bars admit no open item), ``make 
 crossings, equivalence, exceptions, constraints, SDC, RTL and, after the testbench's power-up fix,
 gatesim, which all passed on the base), and the integration notes' clock, port, Liberty and IR
 figures, which stay route-7's.
+
+Views
+-----
+
+``scripts/write_views.sh`` and ``tests/views/run.sh`` ran on route-8 after the sign-off run and passed:
+the LEF matches the database with the pins' antenna areas, the Liberty views stay within 17.6 ps of
+flat timing (``ref_valid`` hold, slow corner), and the netlists with their SPEF and SDC within 0.84 ps
+of the signed slacks.
